@@ -1,0 +1,44 @@
+{
+  "top": "stripe_splitter",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_bank.sv",
+    "rtl/ingress_port.sv",
+    "rtl/packet_decoder.sv",
+    "rtl/tile_writer.sv",
+    "rtl/window_sync.sv",
+    "rtl/config_sync.sv",
+    "rtl/track_control.sv",
+    "rtl/address_generator.sv",
+    "rtl/bank_rotator.sv",
+    "rtl/lane_selector.sv",
+    "rtl/interp_lane.sv",
+    "rtl/gray_packer.sv",
+    "rtl/stripe_splitter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "in_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "in_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "stripe_splitter_tb",
+    "files": ["tb/stripe_splitter_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/stripe_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_row_cycles", "claimed": 256},
+  "lineage": {"kind": "own", "documents": []}
+}

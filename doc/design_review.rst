@@ -1,0 +1,81 @@
+.. ============================================================================
+.. design_review.rst : review findings of stripe_splitter and their coverage
+.. ============================================================================
+
+===============================
+Stripe splitter: design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it, and the later architecture changes R1 to R5 were reviewed in the same way.
+Every finding changed the design. The table gives each failing case, its
+severity, the fix and the bench run, directed case (tests/cases) or flow run
+that covers it.
+
+======= ============================================ ======== ============================================ ======================================
+Finding Failing case                                 Severity Fix                                          Covered by
+======= ============================================ ======== ============================================ ======================================
+O1      A pass-2 packet meant for group 10 arrives   serious  The packet is tagged with the fill count and config_update
+        while pass-2 tracks over groups 3 to 6 are            held as the pass's pending entry until the
+        still to run, and those tracks take its new           first track of the pass that starts at or
+        dose and offset.                                      past the tag. Same tag replaces, a later tag
+                                                              waits.
+O2      With 12 lanes a 5-cycle track leaves 12      serious  Every track starts on an egress word         bench run to be named (latency
+        samples in the packer, so the next track's            boundary and a partial last word is padded   asserted on every track)
+        first word holds them and the latency reads           with zero gray levels. The latency is stated
+        12 or 13.                                             exactly for the chosen ``LANES``.
+O3      Four neighbours at 255 with scale 1.0 round  serious  The gray level saturates at 15 after         gray_saturation
+        to 16, which wraps to 0 inside every                  rounding.
+        exposed feature.
+L1      A 1 ns core reset is missed by the ingress   serious  A reset request and acknowledge handshake    bench run to be named (each reset
+        domain, or the core sees a stale fill of 21           holds both ports not ready and both pointer  alone in mid-traffic, one-cycle
+        and takes a track while the writer restarts           copies at zero until it closes, and a short  resets, a transfer in the first cycle
+        at group 0.                                           pin reset is stretched until acknowledged.   after each), restart_phase
+L2      After an ingress reset alone the             serious  The handshake clears both toggles, the       bench run to be named (reset of each
+        configuration toggles disagree and the core           staged entry and the request synchronizer,   domain with an update in flight),
+        loads the cleared staging register as a new           and configuration words wait until it        restart_phase
+        entry with zero dose.                                 closes.
+L3      With release 10 and fill 42 a lagging track  serious  A field ``r`` is taken only when             release_range
+        carries release 8, and the writer overwrites          ``(r - target) mod 64 <= (fill - target)
+        groups that tracks still read.                        mod 64``, otherwise it is refused and sets
+                                                              ``trk_error``.
+L4      A track from x = 8.0 with step 0.0625 passes serious  x is Q9.15 over two laps, so its group       window_lap
+        column 256 and reads ring group 0 for group           compares with the 6-bit pointers, and a tap
+        32 without an error, and a lane at row 31.5           outside rows 0 to 31 fails the window check.
+        blends in row 0.
+L5      A track at x = 16.0 behind fill 3 reads      serious  Only banks that hold a needed column are     collision
+        bank 2 address 40 while group 3 is written,           read, the others load zero, and the window
+        and an X from the SRAM reaches ``egr_data``           check uses the needed span.
+        through a zero-weight tap.
+B1      The read path (about 45,700 cells) in the    serious  The bank block moves close to the west edge, placement density per region (to be
+        east half reaches 73% utilization before              the write side uses the west and north       filled from runs)
+        scan, clock tree and repair, and 88% to               strips, track control and the address
+        101% after.                                           generator the south strip.
+B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   global-route congestion over the banks
+        about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   (to be filled from runs)
+        M6 tracks.                                            routed around the bank block.
+R1      A second pass-3 packet is held before the    serious  Stream rule 2: a packet for a pass whose     config_update
+        last group that the pending entry's first             pending entry waits is sent only after every
+        track needs, so the track is never offered            group needed by the track that will first
+        and the stream stops.                                 use that entry.
+R2      The window is full with release 0 and fill   serious  The release field is the first group needed  release_range, window_full_empty
+        32, the next track needs group 32, and                after the track, and the release pointer
+        groups can be released only by that                   takes it only after the track's last bank
+        track's start word, so neither side can               read.
+        proceed.
+R3      Pass 3 has an entry tagged 2 pending while   serious  A sticky due flag per pending entry is set   due_flag
+        the other passes move the release pointer             when the release pointer reaches the tag,
+        to 73 (9 after the wrap), so the tag looks            and a due entry becomes current at the next
+        57 groups ahead and the entry is not                  track of its pass.
+        applied at the next pass-3 track.
+R4      After a core reset alone the decompressor    serious  A registered ``pix_restart`` output is high  bench run to be named (core reset
+        keeps sending from its old position and               while the ingress domain is in reset or sees alone in mid-traffic), restart_phase
+        cannot tell where the new window starts.              the handshake open, and the stream restarts
+                                                              at group 0, word 0.
+R5      After an ingress reset alone a pending       serious  A window restart clears the pending entries  bench run to be named (ingress reset
+        entry tagged 20 in the old stream applies             and the staged packet, and pending updates   alone with a pending update),
+        to a track of the new stream at group 20.             are sent again.                              restart_phase
+======= ============================================ ======== ============================================ ======================================

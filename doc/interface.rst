@@ -1,0 +1,370 @@
+.. ============================================================================
+.. interface.rst : ports, fields and ordering rules of stripe_splitter
+.. ============================================================================
+
+=====================================
+Stripe splitter: interface definition
+=====================================
+
+1 Ports
+=======
+
+The block has two clock domains and one scan interface. Every output is driven
+from a register. The sizing parameter ``LANES`` (12 to 16, default 16) sets the
+number of interpolation lanes. The table lists every port.
+
+=============== === ===== ============ ===== ============================================
+Port            Dir Width Clock        Edge  Use
+=============== === ===== ============ ===== ============================================
+``in_clk``      in  1                  west  ingress clock, 800 MHz
+``in_rst_n``    in  1     (async)      west  ingress reset, active low
+``pix_valid``   in  1     ``in_clk``   west  ingress word valid
+``pix_ready``   out 1     ``in_clk``   west  ingress word ready
+``pix_tag``     in  2     ``in_clk``   west  word kind (section 3)
+``pix_data``    in  128   ``in_clk``   west  16 pixels or one configuration packet
+``pix_restart`` out 1     ``in_clk``   west  window restart in progress (section 6)
+``core_clk``    in  1                  south core clock, 1.0 GHz
+``core_rst_n``  in  1     (async)      south core reset, active low
+``trk_valid``   in  1     ``core_clk`` south track-start valid
+``trk_ready``   out 1     ``core_clk`` south track-start ready
+``trk_word``    in  48    ``core_clk`` south track-start word (section 4)
+``trk_fill``    out 6     ``core_clk`` south fill pointer as seen by the core
+``trk_error``   out 1     ``core_clk`` south sticky error flag (section 5.4)
+``egr_valid``   out 1     ``core_clk`` east  egress word valid
+``egr_start``   out 1     ``core_clk`` east  first egress word of a track
+``egr_data``    out 64    ``core_clk`` east  16 gray levels of 4 bits
+``scan_en``     in  1                  south scan shift enable and clock-gate test enable
+``scan_in``     in  16                 south scan chain inputs
+``scan_out``    out 16                 south scan chain outputs
+=============== === ===== ============ ===== ============================================
+
+A transfer takes place on a rising clock edge at which both valid and ready are
+high. ``pix_ready`` and ``trk_ready`` are registered and never depend on the
+word offered in the same cycle. There is no back-pressure on egress.
+
+In the RTL the scan outputs are tied low and ``scan_en`` and ``scan_in`` are
+unused. Scan chains are stitched after placement.
+
+2 Window
+========
+
+2.1 Geometry
+------------
+
+The window is 256 columns (x) by 32 rows (y) of 8-bit dose pixels, and is a
+ring over x. A column group is 8 columns by 32 rows. Group numbers are 6 bits
+wide and count two laps of the 32 groups in the window, so group ``g`` occupies
+ring group ``g mod 32``, which holds columns ``8*(g mod 32)`` to
+``8*(g mod 32) + 7``.
+
+2.2 Bank mapping
+----------------
+
+A bank word holds one block of 4 columns by 2 rows. The window is stored in
+eight banks of 128 words with the following mapping, where ``x`` is the ring
+column (0 to 255) and ``y`` the row (0 to 31).
+
+==================== ===============================================
+Quantity             Formula
+==================== ===============================================
+Block column         ``bc = x >> 2`` (0 to 63)
+Block row            ``br = y >> 1`` (0 to 15)
+Bank                 ``(bc + 4*br) mod 8``
+Address in bank      ``{br[3:0], bc[5:3]}``
+Pixel in bank word   bits ``[8*(4*(y mod 2) + (x mod 4)) +: 8]``
+==================== ===============================================
+
+Any four adjacent block columns by two adjacent block rows fall in eight
+different banks, so one read of all banks returns an area of 16 columns by 4
+rows.
+
+2.3 Pointers
+------------
+
+The fill pointer counts complete column groups modulo 64. The release pointer
+names the first group that a track may still read. The groups from release up
+to, but not including, fill are filled. The window is full when
+``(fill - release) mod 64 = 32``, and the writer then stops until the release
+pointer moves. ``trk_fill`` shows the core's synchronized copy of the fill
+pointer.
+
+3 Ingress stream
+================
+
+3.1 Word kinds
+--------------
+
+``pix_tag`` gives the kind of each ingress word.
+
+=========== ==================== =================================
+``pix_tag`` Kind                 Action
+=========== ==================== =================================
+0           pixel word           written to the window
+1           configuration packet staged for the core (section 3.3)
+2, 3        reserved             accepted and dropped
+=========== ==================== =================================
+
+3.2 Pixel words
+---------------
+
+A column group is sent as 16 pixel words, word ``w`` = 0 to 15 in order. Word
+``w`` of group ``g`` holds block row ``w`` of the two block columns of the
+group. The lower half (``pix_data[63:0]``) is block column ``2*(g mod 32)`` and
+the upper half block column ``2*(g mod 32) + 1``, each laid out as a bank word.
+The pixel in column ``x`` and row ``y`` of the window is therefore carried in
+word ``y >> 1`` of group ``x >> 3``, half ``(x >> 2) mod 2``, byte
+``4*(y mod 2) + (x mod 4)`` of that half.
+
+The two halves of a word land in two different banks at the same address, and
+are written in one ``in_clk`` cycle. The fill pointer advances when word 15 of
+a group has been written.
+
+3.3 Configuration packets
+-------------------------
+
+A configuration packet is one word. Its fields are listed below. Reserved bits
+are ignored.
+
+============== ========= ===============================================
+Bits           Field     Meaning
+============== ========= ===============================================
+``[1:0]``      pass      pass number, 0 to 3
+``[7:2]``      reserved
+``[23:8]``     step_x    beam step along x, unsigned Q1.15 pixels
+``[39:24]``    step_y    beam step along y, signed Q0.15 pixels
+``[63:40]``    offset_x  pass offset along x, unsigned Q9.15 pixels
+``[87:64]``    offset_y  pass offset along y, unsigned Q9.15 pixels
+``[95:88]``    scale     dose scale, unsigned Q1.7
+``[127:96]``   reserved
+============== ========= ===============================================
+
+The steps are clamped when the packet is taken, so that the read area of one
+cycle always holds every tap (section 5.2). With ``N = LANES - 1``:
+
+* ``step_x`` above ``floor(11 * 32768 / N)`` is replaced by that value (24029
+  for 16 lanes, 32768 for 12).
+* ``step_y`` above ``floor(32767 / N)`` or below its negative is replaced by
+  the nearer bound (2184 for 16 lanes, 2978 for 12).
+
+A packet is tagged with the ingress fill pointer at the moment it is taken,
+which is the number of the group that the next pixel word belongs to. The tag
+marks the packet's place in the stream, and the packet applies to tracks that
+start in that group or later (section 5.3).
+
+3.4 Stream rules
+----------------
+
+The decompressor must keep to these rules. The block does not check them.
+
+1. Groups are sent in order, starting at group 0 after a window restart, and
+   each group is sent whole, as words 0 to 15.
+2. A configuration packet for a pass that already has a pending entry with a
+   different tag may be sent only after every pixel group needed by the first
+   track that will use that pending entry. Until the pending entry has become
+   current, such a packet is held in the ingress domain and ``pix_ready``
+   stays low, so a packet sent earlier stops the pixels that the track waits
+   for. A packet with the same tag as the pending entry replaces it at once.
+3. After ``pix_restart`` has been high, the stream starts again at group 0,
+   word 0, and configuration updates that were still pending are sent again.
+4. A configuration packet reaches the core within the group at its tag, so it
+   must be sent before the first word of that group, never inside a group.
+
+4 Track-start word
+==================
+
+The sequencer starts one track with each ``trk_word`` transfer. The fields are
+listed below.
+
+============== ========= ===============================================
+Bits           Field     Meaning
+============== ========= ===============================================
+``[1:0]``      pass      pass number, 0 to 3
+``[7:2]``      release   first group needed after this track
+``[15:8]``     length    track length in cycles, minus one (1 to 256 cycles)
+``[33:16]``    origin_x  track origin along x, unsigned Q9.9 pixels
+``[47:34]``    origin_y  track origin along y, unsigned Q5.9 pixels
+============== ========= ===============================================
+
+The start group of a track is ``origin_x[17:12]``. It is used only to decide
+when a pending configuration applies. The sequencer must keep every release
+field at or below the start group and the first needed group of each later
+track, because a start group behind the release pointer compares as far ahead
+of it.
+
+With ``trk_valid`` held high, a track of two or more cycles is followed by the
+next with no idle cycle. A track of one cycle is followed by one idle cycle.
+
+5 Track processing
+==================
+
+5.1 Beam positions
+------------------
+
+All coordinates are unsigned Q9.15 pixels in 24 bits and wrap modulo 2^24.
+For a track with configuration entry ``E`` (section 5.3), the position of lane
+``i`` (0 to ``LANES - 1``) in cycle ``k`` of the track (0 to the length
+field, so length + 1 cycles) is
+
+* ``x = E.offset_x + (origin_x << 6) + i * E.step_x + k * LANES * E.step_x``
+* ``y = E.offset_y + (origin_y << 6) + i * sy + k * LANES * sy``
+
+where ``sy`` is ``E.step_y`` sign-extended to 24 bits. Integer bits
+``x[23:15]`` give the column over two laps, ``x[22:15]`` the ring column, and
+``x[23:18]`` its group. The fractions are ``fx = x[14:10]`` and
+``fy = y[14:10]``.
+
+5.2 Window check
+----------------
+
+Each cycle of a track is checked against the window. The needed columns run
+from ``floor(x)`` of lane 0 to ``floor(x) + 1`` of lane ``LANES - 1``, and the
+needed rows from ``floor(y)`` to ``floor(y) + 1`` of the lane with the lower
+and the higher ``y`` (lane 0 and lane ``LANES - 1``). The cycle passes when
+
+* the restart handshake (section 6) is closed,
+* the groups of the first and the last needed column, ``g``, both satisfy
+  ``(g - release) mod 64 < (fill - release) mod 64``, and
+* ``y[23:15]`` of lane 0 and of lane ``LANES - 1`` are both at most 30.
+
+The pointers are the core's copies as they stand when the cycle's bank
+addresses are formed. A passing cycle reads only the banks that hold a needed
+column. A failing cycle reads no bank, all its samples are 0, and it sets
+``trk_error`` unless the restart handshake is open.
+
+5.3 Pass table and configuration
+--------------------------------
+
+The core holds, for each pass, a current entry and at most one pending entry
+with its tag and a due flag. A packet from the ingress stream is taken by the
+core as the pending entry of its pass when that pass has no pending entry, or
+has one with the same tag, which it then replaces. Otherwise the packet waits
+in the ingress domain (section 3.4, rule 2).
+
+The due flag records that the release pointer has reached the tag, after which
+the 6-bit tag can no longer be compared with group numbers.
+
+* When the entry is taken, the flag is set if ``(tag - release) mod 64`` is 0
+  or greater than 32. A replacement keeps a flag that is already set. Because the crossing takes a few cycles, the release
+  pointer can have passed the tag by then.
+* When the release pointer moves from ``a`` to ``b``, the flag is set if
+  ``(tag - a) mod 64 <= (b - a) mod 64``.
+
+At the start of a track of pass ``p``, the pending entry becomes current if its
+due flag is set or if ``(s - release) mod 64 >= (tag - release) mod 64``, where
+``s`` is the track's start group and ``release`` the release pointer (not the
+target) when the track's entry is read, one cycle after ``trk_word`` is taken.
+The track then uses the new current entry.
+Every parameter of a track is sampled when it starts, so an update never changes
+a running track.
+
+A core reset sets every current entry to zero (steps, offsets and scale 0) and
+clears the pending entries. A window restart clears the pending entries and the
+packet staged for the core, and keeps the current entries.
+
+5.4 Release and errors
+----------------------
+
+The core keeps a release target, which is the release field of the last
+accepted track. A track's release field ``r`` is accepted when
+``(r - target) mod 64 <= (fill - target) mod 64``, with the core's fill
+pointer as it stands one cycle after ``trk_word`` is taken. The target then becomes
+``r``, and the release pointer takes the value ``r`` once the track's last
+cycle has read the banks, so the writer cannot overwrite a group that the track
+is still reading. A field out of range is not taken, leaves the target and the
+pointer as they are, and sets ``trk_error``. The track itself still runs.
+
+``trk_error`` is set by a failing window check (section 5.2) or a release field
+out of range, and stays set until a core reset.
+
+5.5 Samples and gray levels
+---------------------------
+
+Each lane reads the 2x2 neighbourhood of its position from the window ring,
+``p00 = P(cx, cy)``, ``p10 = P(cx + 1, cy)``, ``p01 = P(cx, cy + 1)`` and
+``p11 = P(cx + 1, cy + 1)``, where ``cx = x[22:15]``, ``cy = y[19:15]`` and
+``cx + 1`` wraps modulo 256. The gray level is computed as follows.
+
+=============== ===================================================
+Step            Formula
+=============== ===================================================
+Horizontal      ``h0 = p00*(32 - fx) + p10*fx``, ``h1 = p01*(32 - fx) + p11*fx``
+Vertical        ``v = h0*(32 - fy) + h1*fy``
+Dose scale      ``d = v * scale``
+Rounding        ``gray = min(15, (d + 2^20) >> 21)``
+=============== ===================================================
+
+A gray level saturates at 15, so a full-dose pixel never wraps to zero.
+
+5.6 Egress
+----------
+
+Every track starts on an egress word boundary. Lane ``i`` of a cycle is placed
+at ``egr_data[4*i+3 : 4*i]``. With 16 lanes a track of ``L`` cycles gives ``L``
+words, one a cycle. With fewer lanes the samples of a track are numbered
+``n = k * LANES + i`` and sample ``n`` goes to nibble ``n mod 16`` of word
+``n / 16``. The last word of a track is padded with zero gray levels.
+``egr_start`` is high with the first word of each track.
+
+The latency from the edge that takes ``trk_word`` to the edge that loads the
+first egress word of that track is 12 core cycles for 16 lanes, against a limit
+of 15. The figure is fixed and does not depend on earlier tracks.
+
+6 Resets and window restart
+===========================
+
+Each reset pin is synchronized in its own domain and used as a synchronous
+reset. The logic of a domain is in reset from the second rising edge after its
+pin falls until the second rising edge after it rises. While a domain is in
+reset its port is not ready: ``pix_ready`` or ``trk_ready`` is low.
+
+A reset of either domain restarts the window through a request and acknowledge
+handshake. The domain in reset raises a request, which it holds until the
+other domain has acknowledged it, however short the pin reset was. While the
+handshake is open, both domains
+
+* hold their port not ready,
+* hold their copy of the other domain's pointer at zero and ignore its
+  synchronizer,
+* clear the configuration toggles, the staged packet and the pending entries.
+
+``pix_restart`` is high while the ingress domain is in reset or sees the
+handshake open. Every word accepted up to and including the edge at which it
+rises is discarded, whether or not it was written. Both pointers and the release target restart at zero, and both
+ports become ready once the handshake has closed. The decompressor then starts
+again at group 0, word 0.
+
+================ ============================================= ==================================================
+Event            Ingress domain                                Core domain
+================ ============================================= ==================================================
+``in_rst_n``     writer, decoder and port cleared;             tracks in flight run to their end with zero
+alone            ``pix_restart`` high; fill 0                  samples and no error; pending entries cleared;
+                                                               current entries, ``trk_error`` kept
+``core_rst_n``   port stops; staged packet dropped; fill 0;    pipeline, pass table, release and ``trk_error``
+alone            ``pix_restart`` high                          cleared; ``egr_valid`` low
+================ ============================================= ==================================================
+
+7 Ordering where requests meet
+==============================
+
+The table lists every place where two requests can meet on one address or
+resource, and the outcome.
+
+========================================== ====================================================================
+Meeting                                    Outcome
+========================================== ====================================================================
+SRAM read and write of one word            Cannot occur. The writer writes only group ``fill``, and a passing
+                                           cycle reads only filled groups. A failing cycle reads nothing.
+Configuration update and a track of the    The track samples its entry at its start. The update applies from
+same pass                                  the first track that starts at or past its tag (section 5.3).
+Two packets for one pass                   Same tag: the second replaces the pending entry. Later tag: the
+                                           second waits in the ingress domain until the first is current.
+Release against write                      The writer sees the release pointer through a synchronizer, so it
+                                           may stop longer than needed, never shorter.
+Release against a running track            The pointer moves only after the track's last bank read.
+Reset against a transfer                   No port accepts a transfer while its domain is in reset or the
+                                           handshake is open. The first transfer after ``pix_restart`` or
+                                           ``trk_ready`` rises is taken normally.
+Track start against fill update            The window check uses the pointer as it stands at each cycle; a
+                                           group filled during a track counts from the next cycle on.
+``trk_error`` causes in one cycle          The flag is set once; the causes are not told apart.
+========================================== ====================================================================

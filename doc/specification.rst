@@ -1,0 +1,343 @@
+.. ============================================================================
+.. specification.rst : function, clocking and floorplan of stripe_splitter
+.. ============================================================================
+
+==============================
+Stripe splitter: specification
+==============================
+
+1 Function
+==========
+
+The stripe splitter is one rasterizer slice of the mask writer's data path. It
+receives 8-bit dose pixels from the decompressor, keeps a window of 256 by 32
+pixels of the stripe in eight SRAM banks, and computes a 4-bit gray level for
+each of the slice's 4,096 beams in every row. Configuration packets travel in
+the pixel stream and set the beam steps, offsets and dose scale of up to four
+passes, which are interleaved track by track. In each core cycle ``LANES``
+beam positions of one track are stepped, read from the window and
+interpolated bilinearly with 5-bit fractions. The results are scaled by the
+pass's dose, rounded with saturation and packed into 64-bit words for the
+blanking-plate serializer.
+
+Ports, field layouts, arithmetic and the ordering rules are given in
+"Stripe splitter: interface definition", which is binding for the RTL, the
+reference model and the testbench. This document covers the design behind
+them. The main figures are listed below.
+
+====================================== ==================================
+Figure                                 Value
+====================================== ==================================
+Core clock (``core_clk``)              1.0 GHz
+Ingress clock (``in_clk``)             800 MHz, asynchronous to the core
+Lanes (``LANES``)                      16, accepted 12 to 16
+Window                                 256 columns by 32 rows, 8 bits
+Banks                                  8 x ``fakeregfile_128x64``
+Samples                                ``LANES`` per core cycle
+Cycles per 4,096-beam row              256 (16 lanes), 342 (12 lanes)
+Track start to first egress word       12 core cycles (16 lanes)
+Cells                                  about 50,000
+====================================== ==================================
+
+2 Window and banks
+==================
+
+2.1 Mapping
+-----------
+
+A bank word holds a block of 4 columns by 2 rows. Block ``(bc, br)`` is
+stored in bank ``(bc + 4*br) mod 8`` at address ``{br, bc[5:3]}``, as given in
+"Stripe splitter: interface definition", section 2.2. The window is a ring
+over x, so a column group is stored in ring group ``g mod 32`` and the fill
+and release pointers count two laps of the ring in 6 bits.
+
+2.2 Conflict-free read
+----------------------
+
+Four adjacent block columns ``bc0`` to ``bc0 + 3`` in one block row map to
+four consecutive banks modulo 8. The next block row adds 4 to the bank
+number, which gives the other four. Any area of four block columns by two
+block rows therefore holds each of the eight banks exactly once, and one read
+of all banks at their own addresses returns an area of 16 columns by 4 rows.
+Because 64 block columns are a multiple of 8, this also holds where the area
+crosses the end of the ring. The area starts at ``bc0 = floor(x_min) >> 2``
+and ``br0 = floor(y_min) >> 1``, where ``x_min`` and ``y_min`` are the lowest
+coordinates among the lanes of the cycle.
+
+2.3 Step limits
+---------------
+
+Every tap of one cycle must lie inside that area. The lanes span
+``N = LANES - 1`` beam steps, and each lane also needs the column and the row
+after its own. The worst case for x has lane 0 just below the end of the last
+column of a block, at ``x0 = 4*bc0 + 4 - 2^-15``. The last needed column
+``floor(x0 + N*dx) + 1`` must not pass ``4*bc0 + 15``, which gives
+
+``(LANES - 1) * dx <= 11`` pixels, with ``dx >= 0``.
+
+The worst case for y has the lowest lane just below the end of an odd row,
+and the highest needed row ``floor(y_min + N*|dy|) + 1`` must not pass
+``2*br0 + 3``, which gives
+
+``(LANES - 1) * |dy| < 1`` pixel.
+
+The x bound is tight, since one more step of ``2^-15`` needs a fifth block
+column. The packet decoder clamps the steps to ``floor(11 * 2^15 / N)`` and
+``floor((2^15 - 1) / N)``, which keeps both bounds. The resulting limits are
+listed below.
+
+======== ================= ================== ===================
+Lanes    ``step_x`` limit  ``step_y`` limit   Largest angle
+======== ================= ================== ===================
+16       24029 (0.7333)    2184 (0.0667)      5.19 degrees
+12       32768 (1.0000)    2978 (0.0909)      5.19 degrees
+======== ================= ================== ===================
+
+Every track within 5 degrees of the x axis therefore fits at the largest
+step.
+
+2.4 Read enables
+----------------
+
+Only the banks whose block holds a column that some lane needs in that cycle
+are read. The read registers of the other banks load zero. The writer writes
+only group ``fill`` and a passing cycle reads only groups from ``release`` to
+``fill - 1``, so a read and a write never meet on one address. A cycle that
+fails the window check reads no bank.
+
+3 Data path and pipeline
+========================
+
+3.1 Units
+---------
+
+Each unit is one module in its own file. SRAMs, clock gates and
+synchronizers are placed behind the wrappers ``sram_bank``, ``clock_gate``
+and ``sync_cell``. The cell counts below are estimates for 16 lanes and will
+be replaced by the counts measured at the first synthesis.
+
+===================== ======= ================================================ ============
+Unit                  Clock   Function                                         Cells (est.)
+===================== ======= ================================================ ============
+``ingress_port``      in      input register, two-entry skid buffer            700
+``packet_decoder``    in      word kinds, configuration staging, clamping      900
+``tile_writer``       in      bank writes, fill pointer, full stall            1,200
+``window_sync``       both    pointer synchronizers, restart handshake         300
+``config_sync``       both    toggle handshake for one pass entry              600
+``track_control``     core    track port, pass table, release, ``trk_error``   2,300
+``address_generator`` core    lane accumulators, window check, bank addresses  4,500
+``sram_bank`` x 8     both    ``fakeregfile_128x64``, write ``in_clk``,        macro
+                              read ``core_clk``
+``bank_rotator``      core    512 read registers, 8-word rotation              2,500
+``lane_selector``     core    2x2 quad of each lane from the 16 by 4 area      11,000
+``interp_lane`` x 16  core    interpolation and dose scale                     25,600
+``gray_packer``       core    rounding, saturation, packing, egress register   800
+Total                                                                          50,400
+===================== ======= ================================================ ============
+
+Coordinates are unsigned Q9.15 pixels in 24 bits. The nine integer bits of x
+cover two laps of the ring, so ``x[23:18]`` compares directly with the 6-bit
+pointers. Each lane keeps its own x and y accumulator and adds ``LANES`` times
+the beam step in every cycle. That 24-bit add is the only one that must close
+in one cycle, and it is a stage by itself.
+
+3.2 Pipeline
+------------
+
+A track moves through a fixed pipeline. The stages are listed below.
+
+======= ==========================================================
+Stage   Content
+======= ==========================================================
+S0      ``trk_word`` registered
+S1      pass entry read, track origin added
+S2      lane accumulators loaded, then stepped every cycle
+S3      window check, read origin, bank addresses and read enables,
+        rotation, lane offsets in the area
+S4      SRAM samples the address
+S5      bank read registers (512 bits)
+S6      rotator output in canonical order
+S7      selector output, four pixels a lane
+S8      horizontal interpolation
+S9      vertical interpolation
+S10     dose scale
+S11     rounding, saturation and packing
+S12     egress register
+======= ==========================================================
+
+The latency from the edge that takes ``trk_word`` into S0 to the edge that
+loads the first egress word into S12 is exactly 12 core cycles for 16 lanes,
+against a limit of 15. It does not depend on earlier tracks, because every
+track starts on an egress word boundary. With fewer than 16 lanes the
+packer's gearbox can add one cycle, and the exact figure for the chosen
+``LANES`` is stated here once it is fixed. The remaining cycles are a timing
+reserve.
+
+``trk_ready`` rises early enough for a sequencer that holds ``trk_valid`` high
+to get back-to-back tracks, so a 4,096-beam row takes 256 cycles with 16
+lanes. Every parameter of a track is sampled at its start, and the release
+pointer moves only after the track's last bank read.
+
+4 Clocking
+==========
+
+4.1 Clocks and modes
+--------------------
+
+The block has two asynchronous clocks. ``core_clk`` runs the track pipeline
+and the SRAM read ports, and its 1.0 GHz follows from the serializer's
+64 Gb/s payload. ``in_clk`` runs the ingress port, the packet decoder, the
+tile writer and the SRAM write ports. Full scan is shifted at 100 MHz on both
+clocks. Clock gates are instances of ``clock_gate``, whose test enable is
+``scan_en``. Both modes name their clocks ``core_clk`` and ``in_clk`` on the
+same ports. The modes are listed below.
+
+============== ============== ============ ==========================
+Mode           ``core_clk``   ``in_clk``   Held by case analysis
+============== ============== ============ ==========================
+``func``       1.000 ns       1.250 ns     ``scan_en`` = 0
+``scan_shift`` 10.0 ns        10.0 ns      ``scan_en`` = 1
+============== ============== ============ ==========================
+
+4.2 Uncertainty, derates and port budgets
+-----------------------------------------
+
+Setup uncertainty is 30 ps on ``core_clk`` and 35 ps on ``in_clk``, and hold
+uncertainty is 10 ps on both. Timing derates are 5% early and late on cells
+and nets, and 10% on the SRAMs, which have only a typical view. Setup is
+signed off at SS, 0.63 V and 100 C with OCV, and hold at SS and FF. The port
+budgets in the ``func`` mode are listed below.
+
+============================== ============ ============ ===========================
+Interface                      Input delay  Output delay Reason
+============================== ============ ============ ===========================
+``pix_`` (``in_clk``)          500 ps       500 ps       adjacent decompressor
+``trk_`` (``core_clk``)        450 ps       450 ps       sequencer on the south side
+``egr_`` (``core_clk``)                     550 ps       serializer at the die edge
+============================== ============ ============ ===========================
+
+5 Crossings
+===========
+
+Every crossing goes through ``sync_cell``, two flops in the receiving domain,
+and is constrained with ``set_max_delay -ignore_clock_latency`` of at most
+1.0 ns and ``set_false_path -hold``. The crossings are listed below.
+
+===================================== ============= =================================
+Signal                                From, to      Scheme
+===================================== ============= =================================
+fill pointer (6-bit Gray)             in to core    synchronizer
+release pointer (6-bit Gray)          core to in    synchronizer
+configuration request and acknowledge both ways     toggle synchronizers
+reset request and acknowledge         both ways     level synchronizers
+staged pass entry (about 110 bits)    in to core    held stable, qualified by the
+                                                    request toggle
+``in_rst_n``, ``core_rst_n``          pin to domain reset synchronizer
+===================================== ============= =================================
+
+The SRAMs are written on ``in_clk`` and read on ``core_clk``. The pointers keep
+a group from being read before it is complete and from being written while a
+track can still read it. The writer sees the release pointer through its
+synchronizer, so it can stop longer than needed but never shorter.
+
+6 Resets
+========
+
+Each domain has its own active-low reset pin, synchronized in that domain and
+used as a synchronous reset. A reset of either domain restarts the window
+through a request and acknowledge handshake, during which both ports are not
+ready and ``pix_restart`` is high. After the handshake both pointers and the
+release target start again at zero and the decompressor resends the stream
+from group 0. A core reset clears the pass table, the pipeline and
+``trk_error``. A reset of the ingress domain alone keeps the current pass
+entries and ``trk_error``, and tracks already in the pipeline run to their end
+with zero samples. The outcome of each reset alone is defined in
+"Stripe splitter: interface definition", section 6.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle with the long side east-west, because data
+flows from the pixel pins on the west edge to the egress pins on the east
+edge. The first estimate is derived below.
+
+====================================== ====================================
+Item                                   Area
+====================================== ====================================
+Standard cells                         about 7,500 um2
+SRAM macros, 8 x 8.36 um x 33.6 um     2,247 um2
+Core at 52% utilization                about 18,740 um2
+Core at 1.5:1                          about 168 um by 112 um
+====================================== ====================================
+
+Scan, the clock tree and repair add area that this estimate leaves out, so
+the outline is derived again from the first full pass and then fixed.
+
+7.2 Bank block
+--------------
+
+Each bank is 8.36 um wide and 33.6 um tall, with every pin on one long edge
+on M4. The eight banks stand as four columns of two, centred vertically and
+close to the west edge. Columns face in pairs, so that two pin edges share
+one channel of at least 14 um that holds the read, write and address
+registers and the hold buffers. From west to east the order is column A
+mirrored (pins east), a channel, column B (pins west), column C mirrored (pins
+east), a channel, and column D (pins west). The bank block is about 62 um wide
+and 67 um tall, which leaves strips of about 22 um north and south of it.
+
+7.3 Placement regions
+---------------------
+
+The read path from the address generator to the packer holds about 88% of the
+estimated cells, so the bank block is kept as far west as the write side
+allows. The ingress port, packet decoder, tile writer and synchronizers (about
+3,700 cells) use a narrow west strip and the strip north of the bank block. The address generator and the track
+control use the strip south of it, near the ``trk_`` pins. The rotator is
+placed just east of column D, the selector and the lanes fill the east part,
+and the packer lies along the east edge. The flow reports placement density
+for the west strip, the bank strips and the east part as well as for the
+whole core.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+======= ==================================================================== =====
+Edge    Ports                                                                Pins
+======= ==================================================================== =====
+west    ``in_clk``, ``in_rst_n``, ``pix_valid``, ``pix_ready``, ``pix_tag``, 135
+        ``pix_data``, ``pix_restart``
+east    ``egr_valid``, ``egr_start``, ``egr_data``                           66
+south   ``core_clk``, ``core_rst_n``, ``trk_valid``, ``trk_ready``,          92
+        ``trk_word``, ``trk_fill``, ``trk_error``, ``scan_en``,
+        ``scan_in``, ``scan_out``
+======= ==================================================================== =====
+
+7.5 Routing and power grid
+--------------------------
+
+Signal routing uses M1 to M7. The macros block M1 to M4, and M5 and M7 run
+north-south, so only M6 crosses the bank block east-west. About 580 nets cross
+column D on its 1,050 M6 tracks, and part of the read bus of the west channel
+is therefore routed around the bank block through the north and south strips.
+
+The power grid uses M1 and M2 follow-pins on the standard-cell rows, stacked
+vias, and straps on M8 (horizontal) and M9 (vertical). The M9 straps are the
+block's supply pins. Each bank's M4 rails join the grid through a macro grid
+with the cut pitches that the DRC deck needs. Static IR drop must stay within
+2.5% per rail with each SRAM taken at 3 mW.
+
+8 Sizing
+========
+
+``LANES`` is set once after the first synthesis, to the value in 12 to 16
+whose cell count is nearest 50,000, and it is never changed to pass a check.
+One lane costs about 2,600 cells (its ``interp_lane``, its share of the
+selector, and two accumulators in the address generator). With 12 lanes a row
+takes ``ceil(4096 / 12)`` = 342 cycles, which meets the throughput target, and
+the step limits of section 2.3 widen. The chosen value, its measured cell
+count and its exact latency replace the 16-lane figures in this document.

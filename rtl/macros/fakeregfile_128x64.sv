@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeregfile_128x64.sv : behavioural model of the two-clock 1R1W bank macro
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in,
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out
+);
+
+    logic [63:0] mem [0:127];
+
+    // write port
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // A read that meets a write to the same word returns the inverted word, so
+    // that the collision shows up as wrong samples in two-state simulation.
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            if (wen_in && (waddr_in == raddr_in)) begin
+                rdata_out <= ~mem[raddr_in];
+            end else begin
+                rdata_out <= mem[raddr_in];
+            end
+        end
+    end
+
+endmodule
