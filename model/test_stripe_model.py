@@ -1,0 +1,171 @@
+# ============================================================================
+# test_stripe_model.py : hand-worked checks of the reference model
+# ============================================================================
+
+import unittest
+
+from stripe_model import (
+    CaseError, Entry, StripeSplitter, bank_location, decode_packet,
+    encode_packet, encode_track, gray_level, pack_samples,
+)
+
+
+def flat_group(value):
+    word = int.from_bytes(bytes([value]) * 16, "little")
+    return [(0, word)] * 16
+
+
+def packet(pass_number, step_x=0, step_y=0, offset_x=0, offset_y=0, scale=128):
+    return (1, encode_packet(pass_number, step_x, step_y, offset_x, offset_y, scale))
+
+
+def origin(column, row):
+    return int(column * 512), int(row * 512)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_full_dose_saturates(self):
+        # 255 * 1024 * 128 + 2^20 = 34,471,936, which is 16 after >> 21
+        self.assertEqual(gray_level(255, 255, 255, 255, 0, 0, 128), 15)
+        self.assertEqual(gray_level(255, 255, 255, 255, 13, 7, 255), 15)
+
+    def test_exact_centre(self):
+        # mean of 0, 64, 64 and 128 is 64, and 64 / 16 is exactly 4
+        self.assertEqual(gray_level(0, 64, 64, 128, 16, 16, 128), 4)
+        # mean 25 gives 1.5625, which rounds to 2
+        self.assertEqual(gray_level(10, 20, 30, 40, 16, 16, 128), 2)
+
+    def test_rounding_midpoint(self):
+        # pixel 8 at scale 1.0 is gray 0.5 exactly and rounds up
+        self.assertEqual(gray_level(8, 8, 8, 8, 0, 0, 128), 1)
+        self.assertEqual(gray_level(7, 7, 7, 7, 0, 0, 128), 0)
+
+    def test_bank_mapping_conflict_free(self):
+        for block_column in range(64):
+            for block_row in range(15):
+                banks = set()
+                for column in range(4):
+                    for row in range(2):
+                        x = ((block_column + column) % 64) * 4
+                        y = (block_row + row) * 2
+                        banks.add(bank_location(x, y)[0])
+                self.assertEqual(len(banks), 8)
+
+    def test_pixel_position_in_bank_word(self):
+        self.assertEqual(bank_location(0, 0), (0, 0, 0))
+        self.assertEqual(bank_location(7, 3), (5, 8, 7))
+        self.assertEqual(bank_location(255, 31), ((63 + 60) % 8, 127, 7))
+
+
+class Clamping(unittest.TestCase):
+
+    def clamp(self, lanes, step_x, step_y):
+        _, entry = decode_packet(encode_packet(0, step_x, step_y, 0, 0, 0), lanes)
+        return entry.step_x, entry.step_y
+
+    def test_sixteen_lanes(self):
+        self.assertEqual(self.clamp(16, 24029, 2184), (24029, 2184))
+        self.assertEqual(self.clamp(16, 24030, 2185), (24029, 2184))
+        self.assertEqual(self.clamp(16, 65535, -2185), (24029, -2184))
+        self.assertEqual(self.clamp(16, 100, -32768), (100, -2184))
+
+    def test_twelve_lanes(self):
+        self.assertEqual(self.clamp(12, 32768, 2978), (32768, 2978))
+        self.assertEqual(self.clamp(12, 32769, 2979), (32768, 2978))
+        self.assertEqual(self.clamp(12, 65535, -32768), (32768, -2978))
+
+
+class Tracks(unittest.TestCase):
+
+    def test_centre_sample_through_window(self):
+        # columns alternate 0 and 64, rows add 64 on odd rows
+        ingress = [packet(0, offset_x=1 << 14, offset_y=1 << 14)]
+        for group in range(2):
+            for word_row in range(16):
+                halves = []
+                for half in range(2):
+                    pixels = bytearray(8)
+                    for row in range(2):
+                        for column in range(4):
+                            pixels[4 * row + column] = 64 * (column & 1) + 64 * row
+                    halves.append(int.from_bytes(pixels, "little"))
+                ingress.append((0, halves[0] | halves[1] << 64))
+        x, y = origin(0, 0)
+        tracks = [(1, encode_track(0, 0, 1, x, y))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual(egress[0][1] & 0xF, 4)
+
+    def test_twelve_lane_padding(self):
+        ingress = [packet(0, step_x=1024, scale=128)] + flat_group(128) * 4
+        x, y = origin(0, 4)
+        tracks = [(4, encode_track(0, 0, 5, x, y))]
+        egress, error = StripeSplitter(12).run(ingress, tracks)
+        self.assertEqual(len(egress), 4)
+        self.assertEqual([start for start, _ in egress], [True, False, False, False])
+        self.assertEqual(egress[-1][1], 0x0000888888888888)
+        self.assertEqual(pack_samples([8] * 60)[-1], 0x0000888888888888)
+
+    def test_window_lap_fails(self):
+        ingress = [packet(0, step_x=1 << 11, scale=128)] + flat_group(255) * 32
+        x, y = origin(8, 4)
+        tracks = [(32, encode_track(0, 0, 256, x, y))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(error, 1)
+        # cycle 247 needs column 256 (lane 15 at 255.94 plus its right tap)
+        self.assertEqual(egress[246][1], 0xFFFFFFFFFFFFFFFF)
+        self.assertEqual(egress[247][1], 0)
+        self.assertEqual(egress[255][1], 0)
+
+    def test_release_out_of_range(self):
+        ingress = [packet(0, step_x=1024)] + flat_group(16) * 4
+        x, y = origin(0, 4)
+        tracks = [(2, encode_track(0, 40, 1, x, y))]
+        model = StripeSplitter()
+        egress, error = model.run(ingress, tracks)
+        self.assertEqual(error, 1)
+        self.assertEqual(egress[0][1], 0x1111111111111111)
+        self.assertEqual(model.release_log[-1], (0, 0))
+
+    def test_due_flag_after_wrap(self):
+        # pass 3 gets scale 0.5 tagged at group 2, then pass 0 slides the
+        # release pointer to 73 (9 after the wrap), past the tag twice over
+        ingress = [packet(0, scale=128), packet(3, scale=128)]
+        ingress += flat_group(128) * 2
+        ingress += [packet(3, scale=64)]
+        ingress += flat_group(128) * 80
+        tracks = [(1, encode_track(3, 0, 1, *origin(0, 4)))]
+        for group in range(2, 73):
+            column = 8 * group
+            tracks.append((group + 1, encode_track(0, (group + 1) % 64, 1,
+                                                   *origin(column % 512, 4))))
+        pass_three = encode_track(3, 8, 1, *origin((8 * 74) % 512, 4))
+        tracks.append((75, pass_three))
+
+        model = StripeSplitter()
+        egress, error = model.run(ingress, tracks[:-1])
+        self.assertEqual(error, 0)
+        self.assertTrue(model.pending_due(3))
+        release = model.release_log[-1][0]
+        self.assertEqual(release, 9)
+        # without the flag the tag looks 57 groups ahead of the start group 10
+        self.assertLess((10 - release) % 64, (2 - release) % 64)
+
+        model = StripeSplitter()
+        egress, error = model.run(ingress, tracks)
+        self.assertEqual(egress[0][1], 0x8888888888888888)
+        self.assertEqual(egress[-1][1], 0x4444444444444444)
+
+    def test_held_packet_blocks_need(self):
+        # the second pass-0 packet waits for the first to become current,
+        # and no pass-0 track starts before group 1 is needed
+        ingress = [packet(0, scale=128)] + flat_group(1) + [packet(0, scale=64)]
+        ingress += flat_group(1)
+        tracks = [(2, encode_track(0, 0, 1, *origin(8, 4)))]
+        with self.assertRaises(CaseError):
+            StripeSplitter().run(ingress, tracks)
+
+
+if __name__ == "__main__":
+    unittest.main()
