@@ -10,8 +10,9 @@ Stripe splitter: interface definition
 =======
 
 The block has two clock domains and one scan interface. Every output is driven
-from a register. The sizing parameter ``LANES`` (12 to 16, default 16) sets the
-number of interpolation lanes. The table lists every port.
+from a register. The sizing parameter ``LANES`` (12 to 16, default 12) sets the
+number of interpolation lanes. The block is built with 12 lanes, the value
+nearest the planned size at first synthesis. The table lists every port.
 
 =============== === ===== ============ ===== ============================================
 Port            Dir Width Clock        Edge  Use
@@ -306,8 +307,8 @@ words, one a cycle. With fewer lanes the samples of a track are numbered
 ``egr_start`` is high with the first word of each track.
 
 The latency from the edge that takes ``trk_word`` to the edge that loads the
-first egress word of that track is 12 core cycles for 16 lanes, against a limit
-of 15. The figure is fixed and does not depend on earlier tracks.
+first egress word of that track is 12 core cycles for every lane count from 12
+to 16, against a limit of 15. The figure is fixed and does not depend on earlier tracks.
 
 6 Resets and window restart
 ===========================

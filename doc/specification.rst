@@ -30,13 +30,13 @@ Figure                                 Value
 ====================================== ==================================
 Core clock (``core_clk``)              1.0 GHz
 Ingress clock (``in_clk``)             800 MHz, asynchronous to the core
-Lanes (``LANES``)                      16, accepted 12 to 16
+Lanes (``LANES``)                      12, accepted 12 to 16
 Window                                 256 columns by 32 rows, 8 bits
 Banks                                  8 x ``fakeregfile_128x64``
 Samples                                ``LANES`` per core cycle
-Cycles per 4,096-beam row              256 (16 lanes), 342 (12 lanes)
+Cycles per 4,096-beam row              342 (12 lanes), 256 (16 lanes)
 Track start to first egress word       12 core cycles (16 lanes)
-Cells                                  about 50,000
+Cells                                  57,900 at first synthesis
 ====================================== ==================================
 
 2 Window and banks
@@ -113,8 +113,8 @@ fails the window check reads no bank.
 
 Each unit is one module in its own file. SRAMs, clock gates and
 synchronizers are placed behind the wrappers ``sram_bank``, ``clock_gate``
-and ``sync_cell``. The cell counts below are estimates for 16 lanes and will
-be replaced by the counts measured at the first synthesis.
+and ``sync_cell``. The cell counts below are the planning estimates for 16
+lanes. The counts measured at the first synthesis are given in section 8.
 
 ===================== ======= ================================================ ============
 Unit                  Clock   Function                                         Cells (est.)
@@ -174,9 +174,11 @@ packer's gearbox can add one cycle, and the exact figure for the chosen
 reserve.
 
 ``trk_ready`` rises early enough for a sequencer that holds ``trk_valid`` high
-to get back-to-back tracks, so a 4,096-beam row takes 256 cycles with 16
-lanes. Every parameter of a track is sampled at its start, and the release
-pointer moves only after the track's last bank read.
+to get back-to-back tracks, so a 4,096-beam row takes 342 cycles with 12
+lanes (256 with 16). A track is at most 256 cycles long, so with 12 lanes a
+row is sent as two tracks of 171 cycles. Every parameter of a track is sampled
+at its start, and the release pointer moves only after the track's last bank
+read.
 
 4 Clocking
 ==========
@@ -339,5 +341,7 @@ whose cell count is nearest 50,000, and it is never changed to pass a check.
 One lane costs about 2,600 cells (its ``interp_lane``, its share of the
 selector, and two accumulators in the address generator). With 12 lanes a row
 takes ``ceil(4096 / 12)`` = 342 cycles, which meets the throughput target, and
-the step limits of section 2.3 widen. The chosen value, its measured cell
-count and its exact latency replace the 16-lane figures in this document.
+the step limits of section 2.3 widen. The first synthesis gave about 71,000
+cells with 16 lanes and 57,900 with 12, so ``LANES`` is 12, the default of the
+top module. The exact latency for 12 lanes replaces the 16-lane figure of
+section 3.2 once it is measured.

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -18,6 +19,7 @@ WORDS_PER_GROUP = 16
 WINDOW_GROUPS = 32
 POINTER_MODULUS = 64
 COORD_MASK = (1 << 24) - 1
+TOP_RTL = Path(__file__).resolve().parent.parent / "rtl" / "stripe_splitter.sv"
 
 # Pipeline overlap allowed for when a release move or a packet can land
 # relative to the next track. Kept at the full track latency on purpose, so a
@@ -27,6 +29,19 @@ OVERLAP_CYCLES = 12
 
 class CaseError(Exception):
     """The stimulus breaks a stream rule or depends on crossing latency."""
+
+
+def design_lanes(path=TOP_RTL):
+    """Default of parameter LANES of the top module."""
+    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+    header = re.search(r"\bmodule\s+stripe_splitter\s*#\s*\((.*?)\)\s*\(", text, re.DOTALL)
+    found = header and re.search(r"\bparameter\s+int\s+LANES\s*=\s*(\d+)\b", header.group(1))
+    if not found:
+        raise SystemExit(f"{path}: no 'parameter int LANES = N' in module stripe_splitter")
+    lanes = int(found.group(1))
+    if not 12 <= lanes <= 16:
+        raise SystemExit(f"{path}: LANES = {lanes} is outside 12 to 16")
+    return lanes
 
 
 # ----------------------------------------------------------------------------
@@ -469,13 +484,14 @@ def read_case(stem):
 def main():
     parser = argparse.ArgumentParser(description="Check a directed case against the model.")
     parser.add_argument("cases", nargs="+", help="case stem, for example tests/cases/workload")
-    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--lanes", type=int, help="default: LANES of rtl/stripe_splitter.sv")
     arguments = parser.parse_args()
+    lanes = arguments.lanes or design_lanes()
 
     failed = False
     for stem in arguments.cases:
         ingress, tracks, expected, expected_error = read_case(stem)
-        egress, error = StripeSplitter(arguments.lanes).run(ingress, tracks)
+        egress, error = StripeSplitter(lanes).run(ingress, tracks)
         same = egress == expected and error == expected_error
         failed |= not same
         print(f"{stem}: {len(tracks)} tracks, {len(egress)} words, trk_error {error}: "

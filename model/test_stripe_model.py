@@ -2,10 +2,12 @@
 # test_stripe_model.py : hand-worked checks of the reference model
 # ============================================================================
 
+import tempfile
 import unittest
+from pathlib import Path
 
 from stripe_model import (
-    CaseError, Entry, StripeSplitter, bank_location, decode_packet,
+    CaseError, Entry, StripeSplitter, bank_location, decode_packet, design_lanes,
     encode_packet, encode_track, gray_level, pack_samples,
 )
 
@@ -76,6 +78,25 @@ class Clamping(unittest.TestCase):
         self.assertEqual(self.clamp(12, 65535, -32768), (32768, -2978))
 
 
+class DesignLanes(unittest.TestCase):
+
+    def parse(self, text):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "stripe_splitter.sv"
+            path.write_text(text)
+            return design_lanes(path)
+
+    def test_top_parameter(self):
+        self.assertEqual(self.parse("module stripe_splitter #(\n"
+                                    "    parameter int LANES = 13\n) (\n);\nendmodule\n"), 13)
+
+    def test_missing_parameter_stops(self):
+        with self.assertRaises(SystemExit):
+            self.parse("module stripe_splitter #(\n    parameter int WIDTH = 12\n) (\n);\n")
+        with self.assertRaises(SystemExit):
+            self.parse("module stripe_splitter #(\n    parameter int LANES = 20\n) (\n);\n")
+
+
 class Tracks(unittest.TestCase):
 
     def test_centre_sample_through_window(self):
@@ -106,6 +127,22 @@ class Tracks(unittest.TestCase):
         self.assertEqual([start for start, _ in egress], [True, False, False, False])
         self.assertEqual(egress[-1][1], 0x0000888888888888)
         self.assertEqual(pack_samples([8] * 60)[-1], 0x0000888888888888)
+
+    def test_twelve_lane_row_split(self):
+        # 342 cycles a row are sent as two tracks of 171, and the second
+        # starts at beam 2052, 513/512 pixel on at step 16
+        ingress = [packet(0, step_x=16, scale=128)] + flat_group(128) * 2
+        x, y = origin(0, 4)
+        tracks = [(1, encode_track(0, 0, 171, x, y)),
+                  (1, encode_track(0, 0, 171, x + 2052 * 16 // 64, y))]
+        egress, error = StripeSplitter(12).run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual(len(egress), 2 * 129)
+        self.assertEqual([index for index, (start, _) in enumerate(egress) if start], [0, 129])
+        for first in (0, 129):
+            words = [data for _, data in egress[first:first + 129]]
+            self.assertEqual(words[:128], [0x8888888888888888] * 128)
+            self.assertEqual(words[128], 0x0000000000008888)
 
     def test_window_lap_fails(self):
         ingress = [packet(0, step_x=1 << 11, scale=128)] + flat_group(255) * 32
