@@ -109,7 +109,7 @@ class Case:
                 chosen = entry
         return chosen
 
-    def track(self, pass_number, x, y, length, release=None, need=None, entry=None):
+    def track(self, pass_number, x, y, length, release=None, need=None, entry=None, row_start=False):
         """x and y are unwrapped Q9.9 pixels of the track origin."""
         start_group = x >> 12
         entry = entry or self.entry_for(pass_number, start_group)
@@ -128,7 +128,7 @@ class Case:
             "pass": pass_number, "x": x, "y": y, "length": length,
             "start": start_group, "first": min(first_group, start_group),
             "need": last_group + 1 if need is None else need,
-            "release": release, "entry": entry,
+            "release": release, "entry": entry, "row_start": row_start,
         })
 
     # ---- output -------------------------------------------------------------
@@ -152,10 +152,10 @@ class Case:
         for track, release in zip(self.tracks, fields):
             word = encode_track(track["pass"], release % 64, track["length"],
                                 track["x"] % (1 << 18), track["y"])
-            tracks.append((track["need"], word))
+            tracks.append((track["need"], word, track["row_start"]))
 
         model = StripeSplitter(LANES)
-        egress, error = model.run(self.ingress, tracks)
+        egress, error = model.run(self.ingress, [(need, word) for need, word, _ in tracks])
         for index, (track, used) in enumerate(zip(self.tracks, model.track_entries)):
             if track["entry"] != used:
                 raise AssertionError(f"{self.name}: track {index} uses an entry not intended")
@@ -174,7 +174,7 @@ class Case:
         lines.append("0" * 33 + "\n")
         Path(f"{stem}.ingress.hex").write_text(HEADER + "".join(lines))
 
-        lines = [f"{1 << 60 | need << 48 | word:016x}\n" for need, word in tracks]
+        lines = [f"{(3 if row else 1) << 60 | need << 48 | word:016x}\n" for need, word, row in tracks]
         lines.append("0" * 16 + "\n")
         Path(f"{stem}.tracks.hex").write_text(HEADER + "".join(lines))
 
@@ -235,7 +235,8 @@ throughput figure and the activity for power.
             y = px(base + row % spread) + 101 * number
             for part in range(parts):
                 beams = part * cycles * LANES
-                case.track(number, x + (beams * step_x >> 6), y + (beams * step_y >> 6), cycles)
+                case.track(number, x + (beams * step_x >> 6), y + (beams * step_y >> 6), cycles,
+                           row_start=part == 0)
                 case.fill_to(min(case.tracks[-1]["need"] + 6, 72))
         if row == rows // 2:
             case.reserved(3, 1)
@@ -416,7 +417,7 @@ the needed columns and rows reach its far edge.
 
 def full_read_area(tracks, model):
     reached = set()
-    for index, (need, word) in enumerate(tracks):
+    for index, (need, word, _) in enumerate(tracks):
         track = decode_track(word)
         for cycle in range(track.length):
             positions = lane_positions(model.track_entries[index], track, LANES, cycle)
@@ -515,7 +516,7 @@ being written shows in the samples. L5.
 
 
 def weighted_taps(tracks, model):
-    for index, (need, word) in enumerate(tracks):
+    for index, (need, word, _) in enumerate(tracks):
         track = decode_track(word)
         for cycle in range(track.length):
             positions = lane_positions(model.track_entries[index], track, LANES, cycle)
