@@ -31,14 +31,27 @@
     "files": ["tb/stripe_splitter_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 1,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ingress",
+      "+test=config_update",
+      "+test=window_full_empty",
+      "+test=limits",
+      "+test=gray_saturation",
+      "+test=release_range",
+      "+test=window_lap",
+      "+test=collision",
+      "+test=due_flag",
+      "+test=reset_ingress +case=workload +seed=2 +in_phase_ns=0.93 +reset_cycles=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/stripe_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": 256},
+  "goal": {"figure": "bench_row_cycles", "claimed": 342},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -42,6 +42,9 @@ Port            Dir Width Clock        Edge  Use
 A transfer takes place on a rising clock edge at which both valid and ready are
 high. ``pix_ready`` and ``trk_ready`` are registered and never depend on the
 word offered in the same cycle. There is no back-pressure on egress.
+``pix_ready`` is low while the window is full, while a configuration packet is
+held (section 3.4), and for a few cycles after a configuration packet while it
+crosses to the core. ``egr_data`` is zero while ``egr_valid`` is low.
 
 In the RTL the scan outputs are tied low and ``scan_en`` and ``scan_in`` are
 unused. Scan chains are stitched after placement.
