@@ -31,7 +31,7 @@
     "files": ["tb/stripe_splitter_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 1,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
