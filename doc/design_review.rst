@@ -23,19 +23,19 @@ O1      A pass-2 packet meant for group 10 arrives   serious  The packet is tagg
         still to run, and those tracks take its new           first track of the pass that starts at or
         dose and offset.                                      past the tag. Same tag replaces, a later tag
                                                               waits.
-O2      With 12 lanes a 5-cycle track leaves 12      serious  Every track starts on an egress word         bench run to be named (latency
-        samples in the packer, so the next track's            boundary and a partial last word is padded   asserted on every track)
+O2      With 12 lanes a 5-cycle track leaves 12      serious  Every track starts on an egress word         latency asserted on every track
+        samples in the packer, so the next track's            boundary and a partial last word is padded   of every bench run (12 lanes)
         first word holds them and the latency reads           with zero gray levels. The latency is stated
         12 or 13.                                             exactly for the chosen ``LANES``.
 O3      Four neighbours at 255 with scale 1.0 round  serious  The gray level saturates at 15 after         gray_saturation
         to 16, which wraps to 0 inside every                  rounding.
         exposed feature.
-L1      A 1 ns core reset is missed by the ingress   serious  A reset request and acknowledge handshake    bench run to be named (each reset
-        domain, or the core sees a stale fill of 21           holds both ports not ready and both pointer  alone in mid-traffic, one-cycle
-        and takes a track while the writer restarts           copies at zero until it closes, and a short  resets, a transfer in the first cycle
-        at group 0.                                           pin reset is stretched until acknowledged.   after each), restart_phase
-L2      After an ingress reset alone the             serious  The handshake clears both toggles, the       bench run to be named (reset of each
-        configuration toggles disagree and the core           staged entry and the request synchronizer,   domain with an update in flight),
+L1      A 1 ns core reset is missed by the ingress   serious  A reset request and acknowledge handshake    test=reset_core, test=reset_ingress
+        domain, or the core sees a stale fill of 21           holds both ports not ready and both pointer  (each reset alone in mid-traffic,
+        and takes a track while the writer restarts           copies at zero until it closes, and a short  one-cycle resets, a transfer in the
+        at group 0.                                           pin reset is stretched until acknowledged.   first cycle after each)
+L2      After an ingress reset alone the             serious  The handshake clears both toggles, the       test=reset_core, test=reset_ingress
+        configuration toggles disagree and the core           staged entry and the request synchronizer,   (replayed in full) in flight, then
         loads the cleared staging register as a new           and configuration words wait until it        restart_phase
         entry with zero dose.                                 closes.
 L3      With release 10 and fill 42 a lagging track  serious  A field ``r`` is taken only when             release_range
@@ -71,11 +71,11 @@ R3      Pass 3 has an entry tagged 2 pending while   serious  A sticky due flag 
         to 73 (9 after the wrap), so the tag looks            and a due entry becomes current at the next
         57 groups ahead and the entry is not                  track of its pass.
         applied at the next pass-3 track.
-R4      After a core reset alone the decompressor    serious  A registered ``pix_restart`` output is high  bench run to be named (core reset
-        keeps sending from its old position and               while the ingress domain is in reset or sees alone in mid-traffic), restart_phase
+R4      After a core reset alone the decompressor    serious  A registered ``pix_restart`` output is high  test=reset_core (``pix_restart`` and
+        keeps sending from its old position and               while the ingress domain is in reset or sees the first word after it)
         cannot tell where the new window starts.              the handshake open, and the stream restarts
                                                               at group 0, word 0.
-R5      After an ingress reset alone a pending       serious  A window restart clears the pending entries  bench run to be named (ingress reset
-        entry tagged 20 in the old stream applies             and the staged packet, and pending updates   alone with a pending update),
-        to a track of the new stream at group 20.             are sent again.                              restart_phase
+R5      After an ingress reset alone a pending       serious  A window restart clears the pending entries  test=reset_ingress (restart_phase
+        entry tagged 20 in the old stream applies             and the staged packet, and pending updates   replayed after the reset)
+        to a track of the new stream at group 20.             are sent again.
 ======= ============================================ ======== ============================================ ======================================
