@@ -529,7 +529,9 @@ def due_flag():
 A pass-3 packet tagged at group 2 stays pending while passes 0 to 2 move the release
 pointer past its tag and across the 64 wrap; the first pass-3 track, at group 76, must
 use it. A pass-1 packet tagged on an empty window (release = fill = 52) is due when
-taken or at the release move that empties the window. R3.
+taken or at the release move that empties the window. Release moves of 8 down to 1
+groups, each past a pending packet tagged one group beyond the new pointer, must leave
+its due flag clear, so a track starting at the new pointer keeps the old entry. R3.
 """, layout(7))
     configure_all(case, [
         (q15(0.25), q15(0.002), q15(0.5), q15(0.5), 128),
@@ -554,6 +556,37 @@ taken or at the release move that empties the window. R3.
     case.fill_to(82)
     case.track(3, px(8 * 76 + 2), px(10), 6)
     case.track(1, px(8 * 77), px(12), 4)
+
+    # release moves of 8 down to 1 groups
+    # Each packet is tagged one group past the pointer that the move reaches, so its
+    # due flag must stay clear and a track at that pointer keeps the old entry.
+    scales = [72, 200, 96, 176, 64, 224, 88, 160]
+    steps = []
+    release = case.tracks[-1]["need"]
+    for step, move in enumerate(range(8, 0, -1)):
+        number = step % 4
+        tag = release + move + 1
+        case.fill_to(tag)
+        case.packet(number, q15(0.05 + 0.005 * step), q15(0.002 if step % 2 else -0.002),
+                    q15(0.125 * (step + 1)), q15(0.25 + 0.0625 * step), scales[step])
+        steps.append((number, release, release + move, tag))
+        release += move
+    case.fill_to(release + 6)
+
+    # mover, filler, then the track at the new pointer
+    # The mover waits for the tagged group, so the packet is pending before the move.
+    # The 16-cycle filler lets the move land before the entry of the third track is
+    # read. From the second step on it is the first track past the previous tag. The
+    # rows put the third track on partial dose, where the old and new entries differ.
+    rows = [12, 16, 6, 9, 20, 13, 22, 7]
+    filler = 3
+    for (number, before, after, tag), row in zip(steps, rows):
+        case.track((number + 2) % 4, px(8 * before + 1), px(6 + after % 7), 3,
+                   release=after, need=tag + 1)
+        case.track(filler, px(8 * after + 2), px(20 - after % 5), 16, release=after)
+        case.track(number, px(8 * after + 3), px(row), 3, release=after)
+        filler = number
+    case.track(filler, px(8 * (release + 1) + 1), px(14), 4)
     return case
 
 
