@@ -1,0 +1,144 @@
+# ==============================================================================
+# back.mk : scan, clock trees, routing, finish, views and ECO
+# ==============================================================================
+
+# Included after flow.mk, whose THREADS, BUILD_DIR, OPENROAD, RUN, PLACE and
+# SETTINGS it uses.
+
+KLAYOUT   ?= klayout
+PYTHON    ?= python3
+KIT        = $(FLOW_HOME)/platforms/asap7
+DESIGN     = stripe_splitter
+CORNERS    = SS TT FF
+FLAVOURS   = L R SL
+
+SCAN       = $(BUILD_DIR)/scan/3_scan.odb
+CHAINS     = $(BUILD_DIR)/scan/scan_chains.tsv
+CTS        = $(BUILD_DIR)/cts/4_cts.odb
+GROUTE     = $(BUILD_DIR)/route/5_1_groute.odb
+DROUTE     = $(BUILD_DIR)/route/5_2_route.odb
+FINAL      = $(BUILD_DIR)/final/$(DESIGN).odb
+GDS        = $(BUILD_DIR)/final/$(DESIGN).gds
+SPEFS      = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final/$(DESIGN)_$(corner).spef)
+LIBERTY    = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final/$(DESIGN)_$(corner).lib)
+LEF        = $(BUILD_DIR)/final/$(DESIGN).lef
+ECO        = $(BUILD_DIR)/eco/$(DESIGN).odb
+ECO_GDS    = $(BUILD_DIR)/eco/$(DESIGN).gds
+REPORTS    = $(BUILD_DIR)/report
+
+# Runs a stage script (with optional variables) and shows the tail of its log
+# when it fails
+define stage
+	@mkdir -p $(dir $(2))
+	$(3) $(RUN) $(OPENROAD) -exit -no_init $(1) > $(2) 2>&1 || (grep -E "ERROR|Error" $(2) | tail -20; tail -5 $(2); exit 1)
+	@tail -1 $(2)
+endef
+
+.PHONY: scan cts groute droute finish gds views eco scan_shift scan_shift_cut \
+        clock_skew stage_margins correlation rc_fit back_reports clean_back
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+scan: $(SCAN)
+$(SCAN) $(CHAINS) &: flow/scan_stitch.tcl $(PLACE) $(SETTINGS) $(SDC)
+	$(call stage,flow/scan_stitch.tcl,$(BUILD_DIR)/scan/scan_stitch.log)
+	@grep -E "^scan:" $(BUILD_DIR)/scan/scan_stitch.log
+
+cts: $(CTS)
+$(CTS): flow/cts.tcl $(SCAN) $(SETTINGS) $(SDC)
+	$(call stage,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
+	@grep -E "^(cts:|core_clk|in_clk)" $(BUILD_DIR)/cts/cts.log
+
+groute: $(GROUTE)
+$(GROUTE): flow/groute.tcl $(CTS) $(SETTINGS) $(SDC)
+	$(call stage,flow/groute.tcl,$(BUILD_DIR)/route/groute.log)
+	@grep -E "^(core_clk|in_clk)" $(BUILD_DIR)/route/groute.log
+
+droute: $(DROUTE)
+$(DROUTE): flow/droute.tcl $(GROUTE) $(SETTINGS)
+	$(call stage,flow/droute.tcl,$(BUILD_DIR)/route/droute.log)
+	@grep -E "^droute:" $(BUILD_DIR)/route/droute.log
+
+finish: $(FINAL)
+$(FINAL) $(SPEFS) $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).v &: flow/finish.tcl $(DROUTE) $(SETTINGS)
+	$(call stage,flow/finish.tcl,$(BUILD_DIR)/final/finish.log)
+
+# Streams a DEF to GDS with the kit's cells. The fakeregfile has no layout,
+# so it stays an empty cell.
+define stream
+	$(RUN) $(KLAYOUT) -zz -r flow/stream_gds.py \
+	    -rd design=$(DESIGN) \
+	    -rd def_file=$(1) \
+	    -rd gds_out=$(2) \
+	    -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+	    -rd lef_files="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeregfile_128x64.lef" \
+	    -rd cell_gds="$(foreach vt,$(FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd allow_empty="fakeregfile_*" \
+	    > $(2:.gds=_gds.log) 2>&1 || (tail -5 $(2:.gds=_gds.log); exit 1)
+	@grep stream_gds $(2:.gds=_gds.log)
+endef
+
+gds: $(GDS)
+$(GDS): flow/stream_gds.py $(FINAL)
+	$(call stream,$(BUILD_DIR)/final/$(DESIGN).def,$@)
+
+# One session a corner, so that each view holds only its own corner
+views: $(LIBERTY) $(LEF)
+$(BUILD_DIR)/final/$(DESIGN)_%.lib: flow/views.tcl $(FINAL) $(SDC)
+	$(call stage,flow/views.tcl,$(BUILD_DIR)/final/views_$*.log,CORNER=$*)
+$(LEF): $(BUILD_DIR)/final/$(DESIGN)_TT.lib
+
+eco: $(ECO_GDS)
+$(ECO): flow/eco.tcl $(FINAL) $(SETTINGS) $(SDC)
+	$(call stage,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
+	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
+$(ECO_GDS): flow/stream_gds.py $(ECO)
+	$(call stream,$(BUILD_DIR)/eco/$(DESIGN).def,$@)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+SCAN_SHIFT = $(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD_DIR)/final/$(DESIGN).v \
+             --chains $(CHAINS) --top $(DESIGN) --macro rtl/macros/fakeregfile_128x64.sv
+
+scan_shift: $(FINAL) $(CHAINS)
+	$(SCAN_SHIFT) --work $(BUILD_DIR)/scan_shift
+
+# A copy of the netlist with one link cut must fail.
+scan_shift_cut: $(FINAL) $(CHAINS)
+	! $(SCAN_SHIFT) --work $(BUILD_DIR)/scan_shift_cut --cut 5:10
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+
+clock_skew: $(CTS) $(FINAL)
+	@mkdir -p $(REPORTS)
+	STAGE_ODB=$(CTS) CORNER=SS REPORT=$(REPORTS)/clock_skew_cts_SS.rpt \
+	    $(OPENROAD) -exit -no_init flow/report/clock_skew.tcl > $(REPORTS)/clock_skew_cts_SS.log 2>&1
+	$(foreach corner,$(CORNERS),STAGE_ODB=$(FINAL) CORNER=$(corner) SPEF=$(BUILD_DIR)/final/$(DESIGN)_$(corner).spef \
+	    REPORT=$(REPORTS)/clock_skew_final_$(corner).rpt \
+	    $(OPENROAD) -exit -no_init flow/report/clock_skew.tcl > $(REPORTS)/clock_skew_final_$(corner).log 2>&1 &&) true
+	@cat $(REPORTS)/clock_skew_*.rpt
+
+correlation: $(GROUTE) $(FINAL)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/correlation.log 2>&1 || (tail -5 $(REPORTS)/correlation.log; exit 1)
+	@grep -E "^correlation:" $(REPORTS)/correlation.log
+
+stage_margins: $(CTS) $(GROUTE) correlation
+	tclsh flow/report/stage_margins.tcl
+
+rc_fit: $(FINAL)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/rc_fit.tcl > $(REPORTS)/rc_fit.log 2>&1 || (tail -5 $(REPORTS)/rc_fit.log; exit 1)
+	@grep -E "^rc_fit:" $(REPORTS)/rc_fit.log
+
+back_reports: clock_skew correlation stage_margins rc_fit
+
+clean_back:
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(BUILD_DIR)/eco \
+	       $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_cut $(REPORTS)

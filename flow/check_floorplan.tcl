@@ -1,0 +1,209 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+
+source flow/settings.tcl
+
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::build/place/3_place.odb"}]
+read_db $odb
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set misses 0
+
+proc result {ok text} {
+    if {$ok} {
+        puts "CHECK pass: $text"
+    } else {
+        puts "CHECK MISS: $text"
+        incr ::misses
+    }
+}
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+set banks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { lappend banks $inst }
+    if {[$master getType] in {CORE_SPACER}} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+set target $::floorplan(utilization)
+result [expr {abs($utilization - $target) <= 6}] \
+    [format "utilization %.1f %% (cells, taps and banks over the core), target %d %% within 6 points" $utilization $target]
+
+# ------------------------------------------------------------------------------
+# Banks: columns, orientation, channels, keep-outs
+# ------------------------------------------------------------------------------
+
+result [expr {[llength $banks] == 8}] "[llength $banks] banks placed, 8 expected"
+
+set columns {}
+foreach inst $banks { dict lappend columns [[$inst getBBox] xMin] $inst }
+set column_x [lsort -integer [dict keys $columns]]
+result [expr {[llength $column_x] == 4}] "banks stand in [llength $column_x] columns, 4 expected"
+
+set expected {MY R0 MY R0}
+foreach x $column_x name {A B C D} orient $expected {
+    if {$x eq ""} break
+    set members [dict get $columns $x]
+    set orients [lsort -unique [lmap inst $members {$inst getOrient}]]
+    result [expr {$orients eq $orient && [llength $members] == 2}] \
+        "column $name at x [um $x] um: [llength $members] banks, orientation $orients, expected 2 in $orient"
+    set right($name) [[[lindex $members 0] getBBox] xMax]
+    set left($name) $x
+}
+if {[llength $column_x] == 4} {
+    foreach {west east} {A B C D} {
+        set channel [um [expr {$left($east) - $right($west)}]]
+        result [expr {$channel >= 14.0}] [format "channel %s-%s is %.2f um wide, at least 14" $west $east $channel]
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+    set top    [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+    set offset [um [expr {($bottom + $top) / 2 - ([$core yMin] + [$core yMax]) / 2}]]
+    result [expr {abs($offset) <= 2.16}] [format "bank block centred vertically, %.2f um off" $offset]
+    set west_strip [um [expr {$left(A) - [$core xMin]}]]
+    set east_part  [um [expr {[$core xMax] - $right(D)}]]
+    result [expr {$west_strip < $east_part / 4}] \
+        [format "bank block close to the west edge: west strip %.2f um, east part %.2f um" $west_strip $east_part]
+}
+
+set halo [expr {round($::floorplan(halo) * $dbu)}]
+set intruders 0
+set missing_halo 0
+foreach inst $banks {
+    set keep [$inst getHalo]
+    if {$keep eq "NULL" || [$keep xMin] < $halo || [$keep xMax] < $halo || [$keep yMin] < $halo || [$keep yMax] < $halo} {
+        incr missing_halo
+    }
+}
+result [expr {$missing_halo == 0}] "every bank carries a halo of at least $::floorplan(halo) um ($missing_halo without)"
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $banks {
+        set bank [$inst getBBox]
+        if {[$box xMin] < [$bank xMax] + $halo && [$bank xMin] - $halo < [$box xMax] &&
+            [$box yMin] < [$bank yMax] + $halo && [$bank yMin] - $halo < [$box yMax]} {
+            incr intruders
+        }
+    }
+}
+result [expr {$intruders == 0}] "no row reaches into a bank or its halo ($intruders do)"
+
+# ------------------------------------------------------------------------------
+# Ports by edge
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set rules {pix_* west in_clk west in_rst_n west egr_* east
+           trk_* south scan_* south core_clk south core_rst_n south}
+set wrong {}
+set counted 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_ports
+    set name [string map {\\ {}} [$bterm getName]]
+    set edge ""
+    foreach {pattern side} $rules {
+        if {[string match $pattern $name]} { set edge $side; break }
+    }
+    if {$edge eq ""} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set actual [expr {
+        [$box xMin] == [$die xMin] ? "west" :
+        [$box xMax] == [$die xMax] ? "east" :
+        [$box yMin] == [$die yMin] ? "south" :
+        [$box yMax] == [$die yMax] ? "north" : "inside"}]
+    incr counted
+    if {$actual ne $edge} { lappend wrong "$name ($actual, $edge expected)" }
+}
+result [expr {![llength $wrong] && $counted == $signal_ports}] \
+    "[expr {$counted - [llength $wrong]}] of $signal_ports signal ports on their edge[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {, }]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set tech [ord::get_db_tech]
+set top_signal [lindex $::platform(signal_layers) end]
+result [expr {$top_signal eq "M7"}] "signal routing set to [join $::platform(signal_layers) -], top layer M7"
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high_pins }
+        }
+    }
+}
+result [expr {$high_pins == 0}] "no signal port above M7 ($high_pins are)"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            lappend supply_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+result [expr {"M9" in $supply_layers && "M8" in $supply_layers}] "supply straps on [join $supply_layers {, }]"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_ports {scan_en}
+for {set bit 0} {$bit < 16} {incr bit} { lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]" }
+set port_names [lmap bterm [$block getBTerms] {string map {\\ {}} [$bterm getName]}]
+set absent [lmap name $scan_ports {expr {$name in $port_names ? [continue] : $name}}]
+result [expr {![llength $absent]}] "scan ports scan_en, scan_in\[15:0\], scan_out\[15:0\] present[expr {[llength $absent] ? ", missing [join $absent {, }]" : ""}]"
+
+# The enable may have been buffered by repair, so each SE pin is traced back
+# through buffers to the port.
+proc from_port {net port} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+set plain 0
+set scan 0
+set enable_miss 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} { incr plain }
+    if {[string match SDF* $master]} {
+        incr scan
+        if {![from_port [[$inst findITerm SE] getNet] scan_en]} { incr enable_miss }
+    }
+}
+result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+result [expr {$enable_miss == 0}] "every scan flop has SE on scan_en ($enable_miss do not)"
+puts "NOT CHECKED: scan chain order and length, because the chains are stitched after placement"
+
+puts "check_floorplan: $misses miss(es) in $odb"
+if {$misses} { exit 1 }

@@ -1,0 +1,142 @@
+# ==============================================================================
+# common.tcl : shared set-up and stage checks for OpenROAD
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $::threads
+
+proc read_libraries {} {
+    foreach lib $::platform(liberty,SS) { read_liberty $lib }
+    read_liberty $::platform(macro_lib)
+}
+
+proc read_physical {} {
+    read_lef $::platform(tech_lef)
+    foreach lef $::platform(cell_lefs) { read_lef $lef }
+    read_lef $::platform(macro_lef)
+}
+
+proc load_checkpoint {odb} {
+    read_libraries
+    read_db $odb
+    read_constraints func
+    setup_parasitics
+}
+
+proc read_constraints {mode} {
+    foreach file $::sdc($mode) { read_sdc $file }
+}
+
+# Placement estimates use the kit's fitted per-layer RC. M8 and M9 carry no
+# resistance in the kit, which stops the grid analysis, so they get the
+# extraction rules' values.
+proc setup_parasitics {} {
+    source $::platform(set_rc)
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+    set_routing_layers -signal [join $::platform(signal_layers) -] -clock [join $::platform(clock_layers) -]
+    foreach cell $::platform(dont_use) { set_dont_use [get_lib_cells -quiet $cell] }
+}
+
+# ------------------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------------------
+
+set ::stage_errors {}
+
+proc stage_error {message} {
+    puts "CHECK FAIL: $message"
+    lappend ::stage_errors $message
+}
+
+proc check_unconstrained {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+    set text [sta::redirect_string_end]
+    set lines [lsearch -all -inline -not -exact [split $text \n] ""]
+    if {[llength $lines]} {
+        puts $text
+        stage_error "check_setup reports [llength $lines] lines (unconstrained endpoints, unclocked registers or loops)"
+    } else {
+        puts "CHECK: no unconstrained endpoint, unclocked register or loop"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            stage_error "[$inst getName] is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_error "[$inst getName] lies outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+                [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                stage_error "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    puts "CHECK: [llength $macros] macros fixed, inside the core, without overlap"
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} {
+        stage_error "$open supply pins are unconnected"
+    } else {
+        puts "CHECK: every supply pin is connected"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            stage_error "check_power_grid $net: $message"
+        } else {
+            puts "CHECK: check_power_grid $net clean"
+        }
+    }
+}
+
+proc finish_stage {name} {
+    if {[llength $::stage_errors]} {
+        puts "$name: [llength $::stage_errors] check(s) failed"
+        exit 1
+    }
+    puts "$name: all checks passed"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_clock_slack {file} {
+    set handle [open $file w]
+    foreach clock {core_clk in_clk} {
+        set worst [find_timing_paths -path_group $clock -group_path_count 1]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+        set failing [find_timing_paths -path_group $clock -slack_max 0.0 -group_path_count 1000000]
+        set tns 0.0
+        foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
+        set line [format "%-9s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $wns $tns [llength $failing]]
+        puts $line
+        puts $handle $line
+        set ::slack($clock) $wns
+    }
+    close $handle
+}

@@ -1,0 +1,165 @@
+# ==============================================================================
+# cts.tcl : clock trees, post-tree timing repair and legalization
+# ==============================================================================
+
+source flow/common.tcl
+
+set output $::build/cts
+file mkdir $output
+
+# Setup at the slow corner, hold at both
+define_corners slow fast
+foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liberty -corner slow $lib }
+foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
+read_db $::build/scan/3_scan.odb
+read_constraints func
+setup_parasitics
+
+# scan_en is left free in the flow, so that shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set flavour      [dict get {LVT L RVT R SLVT SL} [lindex $::platform(flavours) 0]]
+set tree_buffers [list BUFx12_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour]
+set root_buffer  BUFx12_ASAP7_75t_$flavour
+set setup_margin 15
+set hold_margin  10
+
+# The kit estimates clock wires at 51 ohm/um, while the trees run on M5 at
+# about 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Bank clock pins off the trees
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the eight banks on a macro tree of their own,
+# clocked well ahead of the registers. Their clock pins are taken off before
+# the trees are built and joined to a register leaf afterwards.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::platform(macro)} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "cts: [$inst getName]/$pin is unconnected" }
+        lappend bank_clocks [list $inst $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $bank_clocks] bank clock pins taken off"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+    -sink_clustering_enable -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Bank clock pins onto register leaves
+# ------------------------------------------------------------------------------
+
+# Each pin joins the nearest leaf net of its own clock that is reached through
+# tree buffers alone (no clock gate) and that clocks registers. Dummy loads
+# have no output net.
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend queue $next }
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers > 0} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# Distance from a point to the nearest register clock pin on a leaf net
+proc leaf_distance {net px py} {
+    set best -1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach item $bank_clocks {
+    lassign $item inst pin root_name
+    set leaves [leaf_nets [$block findNet $root_name]]
+    if {[llength $leaves] == 0} { error "cts: no register leaf under $root_name" }
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance -1
+    foreach net $leaves {
+        set distance [leaf_distance $net $px $py]
+        if {$distance >= 0 && ($best_distance < 0 || $distance < $best_distance)} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [$inst getName] $pin \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair after the trees
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival, so the constraints
+# are read again once the trees exist.
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Delay cells are barred from logic and serve hold repair only.
+set delay_cells [lsearch -all -inline -glob $::platform(hold_buffers) HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_slack $output/4_cts_slack.rpt
+set handle [open $output/4_cts_slack.rpt a]
+puts $handle "setup_margin $setup_margin ps"
+close $handle
+
+write_db $output/4_cts.odb

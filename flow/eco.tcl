@@ -1,0 +1,148 @@
+# ==============================================================================
+# eco.tcl : timing ECO round on the routed database
+# ==============================================================================
+
+source flow/common.tcl
+
+set output $::build/eco
+file mkdir $output
+set final $::build/final/$::design
+
+# Setup at the slow corner, hold at both, on the extracted parasitics
+define_corners slow fast
+foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liberty -corner slow $lib }
+foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
+read_db $final.odb
+set ::clock_tree_built 1
+read_constraints func
+setup_parasitics
+set_propagated_clock [all_clocks]
+read_spef -corner slow ${final}_SS.spef
+read_spef -corner fast ${final}_FF.spef
+
+# scan_en is left free in the flow, so that shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set setup_margin 0
+set hold_margin  5
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+remove_fillers
+
+# A change of threshold voltage keeps the layout of every pin, so it needs no
+# new wire.
+proc footprint {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}
+}
+
+# Every net's pins and places before the edits, to find what changed
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_state $net]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Setup is mended by sizing and pin swaps only: rebuffering would need
+# Steiner trees from the guides, which a routed database does not give
+# (RSZ-0074).
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_buffering
+set delay_cells [lsearch -all -inline -glob $::platform(hold_buffers) HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+# Unchanged cells are locked around legalization, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr changed }
+}
+puts "eco: $changed cells added or resized"
+
+# Wires of every net whose pins changed or moved are destroyed, so that the
+# incremental route and the detailed router lay them again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets rerouted"
+
+global_route -end_incremental -congestion_report_file $output/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Route, fill and supplies
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal [join $::platform(signal_layers) -] \
+                   -clock  [join $::platform(clock_layers) -]
+detailed_route -output_drc $output/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+set handle [open $output/eco_drc.rpt r]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+puts "eco: $markers router markers left"
+
+# Cells of each threshold voltage sit on their own implant, so every flavour
+# needs its own fillers.
+set fillers {}
+foreach flavour $::platform(flavours) {
+    set suffix [dict get {LVT L RVT R SLVT SL} $flavour]
+    foreach cell $::platform(fillers) {
+        lappend fillers [regsub {_[A-Z]+$} $cell _$suffix]
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $output/$::design.odb
+write_def $output/$::design.def
+write_verilog $output/$::design.v
+if {$markers > 0} { error "eco: $markers router markers left" }

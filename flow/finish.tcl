@@ -1,0 +1,60 @@
+# ==============================================================================
+# finish.tcl : fill, final database, netlist and extraction
+# ==============================================================================
+
+source flow/common.tcl
+
+set output $::build/final
+file mkdir $output
+read_db $::build/route/5_2_route.odb
+set final $output/$::design
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+
+# Cells of each threshold voltage sit on their own implant, so every flavour
+# needs its own fillers.
+set fillers {}
+foreach flavour $::platform(flavours) {
+    set suffix [dict get {LVT L RVT R SLVT SL} $flavour]
+    foreach cell $::platform(fillers) {
+        lappend fillers [regsub {_[A-Z]+$} $cell _$suffix]
+    }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Database, DEF and netlist
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written ahead of it.
+write_db $final.odb
+write_def $final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name]
+            || [string match DECAP* $name] || [string match FILLER* $name]} {
+            lappend physical $name
+        }
+    }
+}
+write_verilog -remove_cells $physical $final.v
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so every corner's SPEF holds the
+# same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::platform(kit) rcx_patterns.rules]
+foreach corner {SS TT FF} {
+    write_spef ${final}_$corner.spef
+}

@@ -1,0 +1,58 @@
+# ==============================================================================
+# clock_skew.tcl : clock skew and insertion delay per clock
+# ==============================================================================
+
+source flow/common.tcl
+
+# One corner a session, so that no other corner's latency leaks in
+set corner $::env(CORNER)
+foreach path $::platform(liberty,$corner) { read_liberty $path }
+read_liberty $::platform(macro_lib)
+read_db $::env(STAGE_ODB)
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    setup_parasitics
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+set report [open $::env(REPORT) w]
+puts $report [format "# %s corner %s" [file tail $::env(STAGE_ODB)] $corner]
+puts $report [format "%-10s %-9s %6s %9s %9s %9s %9s %9s" \
+    clock sinks count min_ps mean_ps max_ps skew_ps early_ps]
+
+# Late arrival gives insertion and skew, early arrival the hold side.
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set registers {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::platform(macro)} {
+            lappend registers $pin
+        }
+    }
+    set banks {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::platform(macro)"] -filter "name =~ *clk"] {
+        if {$name in [lmap item [get_property $pin clocks] { get_name $item }]} { lappend banks $pin }
+    }
+    foreach {kind pins} [list registers $registers banks $banks] {
+        if {[llength $pins] == 0} continue
+        set late {}
+        set early {}
+        foreach pin $pins {
+            lappend late  [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+        set late [lsort -real $late]
+        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        set line [format "%-10s %-9s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $kind \
+            [llength $pins] [lindex $late 0] $mean [lindex $late end] \
+            [expr {[lindex $late end] - [lindex $late 0]}] [lindex [lsort -real $early] 0]]
+        puts $report $line
+        puts $line
+    }
+}
+close $report

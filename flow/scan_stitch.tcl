@@ -1,0 +1,310 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ==============================================================================
+
+source flow/common.tcl
+
+set output $::build/scan
+file mkdir $output
+load_checkpoint $::build/place/3_place.odb
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set chains           16
+set band_rows        4
+set sync_first_stage {(^|[./])stage1(\[|\$|$)}
+set port_buffer      BUFx4_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} [lindex $::platform(flavours) 0]]
+
+proc plain {name} { string map {\\ {}} $name }
+
+set bterms [dict create]
+foreach bterm [$block getBTerms] { dict set bterms [plain [$bterm getName]] $bterm }
+
+proc port_net {name} {
+    if {![dict exists $::bterms $name]} { error "scan: port $name is missing" }
+    return [[dict get $::bterms $name] getNet]
+}
+
+proc pin_location {name} {
+    lassign [[dict get $::bterms $name] getFirstPinLocation] found x y
+    if {!$found} { error "scan: port $name is not placed" }
+    return [list $x $y]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# A cell whose outputs load nothing once a tie is cut away is removed, and so
+# are the cells that then drove only it.
+proc release {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} { lappend inputs $net; continue }
+        if {[llength [$net getBTerms]] > 0} return
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} return
+        }
+        lappend outputs $net
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs { odb::dbNet_destroy $net }
+    foreach net $inputs {
+        set loaded [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { set loaded 1 }
+        }
+        if {$loaded} continue
+        set driver [driver_of $net]
+        if {$driver ne ""} { release [$driver getInst] }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops and clock domains
+# ------------------------------------------------------------------------------
+
+# The floorplan stage has swapped every flop for its SDFH twin, with SI on
+# the flop's own D net and SE on scan_en.
+set flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+        lappend flops $inst
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend plain_flops [plain [$inst getName]]
+    }
+}
+if {[llength $plain_flops] > 0} {
+    error "scan: [llength $plain_flops] registers are not scan flops: [lrange $plain_flops 0 9]"
+}
+
+# Each flop's clock is traced up through buffers, inverters and clock gates to
+# its port.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [plain [$bterm getName]] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+set domains [dict create]
+foreach inst $flops {
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock ni {core_clk in_clk}} {
+        error "scan: [plain [$inst getName]] is clocked from '$clock'"
+    }
+    dict lappend domains $clock $inst
+}
+
+# Chains are shared out in proportion to flops, at least one a domain, the
+# rest by largest remainder.
+set total [llength $flops]
+set shares [dict create]
+set remainders {}
+set given 0
+dict for {clock members} $domains {
+    set exact [expr {double($chains) * [llength $members] / $total}]
+    dict set shares $clock [expr {max(1, int($exact))}]
+    lappend remainders [list $clock [expr {$exact - int($exact)}]]
+    incr given [dict get $shares $clock]
+}
+foreach item [lsort -real -decreasing -index 1 $remainders] {
+    if {$given >= $chains} break
+    dict incr shares [lindex $item 0]
+    incr given
+}
+if {$given != $chains} { error "scan: $given chains shared out, $chains wanted" }
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Each domain's flops are cut by x into strips of equal count, one chain a
+# strip. A chain runs north through the west half of its strip and back south
+# through the east half, serpentine by x within bands of a few rows, so that
+# it starts and ends near the scan pins on the south edge.
+set band [expr {$band_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc by_x {a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+
+proc serpentine {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    set aband [expr {$ay / $::band}]
+    set bband [expr {$by / $::band}]
+    if {$aband != $bband} { return [expr {$aband < $bband ? -1 : 1}] }
+    if {$aband % 2} { return [expr {$bx - $ax}] }
+    return [expr {$ax - $bx}]
+}
+
+proc is_first_stage {inst} {
+    regexp $::sync_first_stage [plain [$inst getName]]
+}
+
+set order {}
+dict for {clock members} $domains {
+    set sorted [lsort -command by_x $members]
+    set count  [dict get $shares $clock]
+    set length [llength $sorted]
+    set start  0
+    for {set index 0} {$index < $count} {incr index} {
+        set size  [expr {$length / $count + ($index < $length % $count ? 1 : 0)}]
+        set strip [lrange $sorted $start [expr {$start + $size - 1}]]
+        incr start $size
+        set half  [expr {$size / 2}]
+        set north [lsort -command serpentine [lrange $strip 0 [expr {$half - 1}]]]
+        set south [lreverse [lsort -command serpentine [lrange $strip $half end]]]
+        set chain [concat $north $south]
+
+        # A synchronizer's first stage never ends a chain, because the scan
+        # output would then load it beside the second stage.
+        set last [expr {[llength $chain] - 1}]
+        for {set position $last} {$position >= 0} {incr position -1} {
+            if {![is_first_stage [lindex $chain $position]]} break
+        }
+        if {$position < 0} { error "scan: a $clock chain holds only synchronizer stages" }
+        if {$position != $last} {
+            set keep  [lindex $chain $position]
+            set chain [lreplace $chain $position $position]
+            lappend chain $keep
+        }
+
+        set sum 0
+        foreach inst $chain { incr sum [lindex [$inst getLocation] 0] }
+        lappend order [list [expr {$sum / [llength $chain]}] $clock $chain]
+    }
+}
+
+# Chains go to the scan port pairs in order from west to east.
+set order [lsort -integer -index 0 $order]
+set pairs {}
+for {set index 0} {$index < $chains} {incr index} {
+    set x [expr {([lindex [pin_location "scan_in\[$index\]"] 0] +
+                  [lindex [pin_location "scan_out\[$index\]"] 0]) / 2}]
+    lappend pairs [list $index $x]
+}
+set ports [lmap pair [lsort -integer -index 1 $pairs] { lindex $pair 0 }]
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+set buffer_master [$db findMaster $port_buffer]
+
+proc new_buffer {name location} {
+    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set chain_file [open $output/scan_chains.tsv w]
+puts $chain_file "# chain\tposition\tclock\tinstance\tx_um\ty_um"
+foreach item $order index $ports {
+    lassign $item centre clock chain
+    set scan_in  "scan_in\[$index\]"
+    set scan_out "scan_out\[$index\]"
+
+    # The RTL leaves scan_in unread, so each gets a buffer by its pin.
+    set port [port_net $scan_in]
+    if {[llength [$port getITerms]] > 0} { error "scan: $scan_in already has loads" }
+    set buffer [new_buffer scan_in_buffer_$index [pin_location $scan_in]]
+    [$buffer findITerm A] connect $port
+    set previous [odb::dbNet_create $block scan_in_buffered_$index]
+    [$buffer findITerm Y] connect $previous
+
+    set position 0
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        lassign [$inst getLocation] x y
+        puts $chain_file [format "%d\t%d\t%s\t%s\t%.3f\t%.3f" $index $position $clock \
+            [plain [$inst getName]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr position
+    }
+
+    # The RTL ties scan_out low. The tie is cut away and the port is driven
+    # from the last flop's QN through a buffer by its pin.
+    set port [port_net $scan_out]
+    set driver [driver_of $port]
+    if {$driver ne ""} {
+        $driver disconnect
+        release [$driver getInst]
+    }
+    set buffer [new_buffer scan_out_buffer_$index [pin_location $scan_out]]
+    [$buffer findITerm Y] connect $port
+    [$buffer findITerm A] connect $previous
+    puts "scan: chain $index on $clock, [llength $chain] flops"
+}
+close $chain_file
+
+# Clock gates pass every edge in shift. A test enable that the netlist left
+# tied joins scan_en.
+proc reaches_scan_en {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[plain [$bterm getName]] eq "scan_en"} { return 1 }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set enable [port_net scan_en]
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [reaches_scan_en $net]} continue
+    $iterm disconnect
+    if {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver ne ""} { release [$driver getInst] }
+    }
+    $iterm connect $enable
+    incr gates
+}
+puts "scan: $gates clock gates joined to scan_en"
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $output/3_scan.odb
+write_verilog $output/3_scan.v

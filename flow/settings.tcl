@@ -1,0 +1,51 @@
+# ==============================================================================
+# settings.tcl : stripe_splitter flow settings by stage
+# ==============================================================================
+
+set ::design          stripe_splitter
+set ::threads         [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set ::build           [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set ::platform_dir    $::build/platform
+source $::platform_dir/platform.tcl
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set ::sdc(func)           {constraints/func.sdc}
+set ::sdc(scan_shift)     {constraints/scan_shift.sdc}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core derived from 7,500 um2 of cells and 2,250 um2 of banks at 52 % use,
+# at an aspect ratio of 1.5 (east-west by north-south).
+set ::floorplan(core_width)     168.48
+set ::floorplan(core_height)    112.32
+set ::floorplan(core_margin)    2.16
+set ::floorplan(utilization)    52
+
+# Bank block: four columns of two banks, columns A and B facing across one
+# channel, C and D across the next.
+set ::floorplan(bank_west)      10.8
+set ::floorplan(bank_channel)   15.12
+set ::floorplan(halo)           1.08
+
+# Supply straps
+set ::floorplan(m9_pitch)       7.2
+set ::floorplan(m9_width)       1.6
+set ::floorplan(m8_pitch)       10.8
+set ::floorplan(m8_width)       1.6
+set ::floorplan(macro_m5_width) 0.408
+set ::floorplan(macro_m5_pitch) 4.32
+set ::floorplan(tap_distance)   25
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set ::place(density)            0.62
+set ::place(setup_margin)       20
+set ::place(max_wns_core)       -50
+set ::place(max_wns_in)         -62
