@@ -10,7 +10,7 @@ CONFIG   = signoff/stripe_splitter.toml
 include flow.mk
 -include flow/back.mk
 
-.PHONY: all test ci model cases check-cases bench mutants early lock signoff clean
+.PHONY: all test ci model cases check-cases bench mutants early lock signoff clean fourstate fourstate_cut
 
 all: place
 
@@ -29,6 +29,22 @@ check-cases:
 	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
 	CASES_DIR=$(BUILD_DIR)/cases $(PYTHON) model/make_cases.py
 	diff -r -x README.rst $(BUILD_DIR)/cases tests/cases
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+fourstate:
+	$(PYTHON) tests/fourstate/fourstate.py --work $(BUILD_DIR)/fourstate
+
+# A copy of the RTL whose trk_error flop has lost its reset must fail.
+fourstate_cut:
+	rm -rf $(BUILD_DIR)/fourstate_cut && mkdir -p $(BUILD_DIR)/fourstate_cut
+	cp -r design.json rtl $(BUILD_DIR)/fourstate_cut/
+	sed -i "s/trk_error <= 1'b0;/trk_error <= trk_error;/" $(BUILD_DIR)/fourstate_cut/rtl/track_control.sv
+	$(PYTHON) tests/fourstate/fourstate.py --root $(BUILD_DIR)/fourstate_cut --work $(BUILD_DIR)/fourstate_cut/work \
+	    > $(BUILD_DIR)/fourstate_cut/fourstate.log; test $$? -eq 1
+	grep "^fourstate: trk_error unknown" $(BUILD_DIR)/fourstate_cut/fourstate.log
 
 # ------------------------------------------------------------------------------
 # Sign-off command

@@ -23,6 +23,25 @@ RUN        = /usr/bin/time -f "%e s elapsed, %M kB peak"
 .PHONY: platform synth floorplan gplace place check_floorplan clean_flow FORCE
 
 # ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its committed inputs changes, not
+# their dates. Each stage's stamp holds the checksums of its scripts,
+# settings and constraints and of the stamp of the stage before it, and is
+# rewritten only when one of them differs, so a fresh checkout rebuilds
+# nothing that an existing build folder already holds.
+STAMPS         = $(BUILD_DIR)/stamps
+PLATFORM_FILES = $(BUILD_DIR)/platform/platform.tcl $(BUILD_DIR)/platform/*.txt
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE | platform
+	@mkdir -p $(STAMPS)
+	@sha256sum $(3) $(if $(2),$(STAMPS)/$(2).sha) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
 # ASAP7 set-up, regenerated on every run (files change only when the kit does)
 # ------------------------------------------------------------------------------
 
@@ -37,26 +56,30 @@ $(PLATFORM): platform
 # ------------------------------------------------------------------------------
 
 synth: $(SYNTH)
-$(SYNTH): flow/synth.tcl $(RTL_FILES) | platform
+$(eval $(call content_stamp,synth,,flow/synth.tcl $(RTL_FILES) $(PLATFORM_FILES)))
+$(SYNTH): $(STAMPS)/synth.sha | platform
 	@mkdir -p $(BUILD_DIR)/synth
 	$(RUN) $(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth/synth.log; exit 1)
 	@tail -1 $(BUILD_DIR)/synth/synth.log
 	@cat $(BUILD_DIR)/synth/cells_by_module.rpt
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): flow/floorplan.tcl $(SYNTH) $(SETTINGS) $(SDC) | platform
+$(eval $(call content_stamp,floorplan,synth,flow/floorplan.tcl $(SETTINGS) $(SDC)))
+$(FLOORPLAN): $(STAMPS)/floorplan.sha $(SYNTH) | platform
 	@mkdir -p $(BUILD_DIR)/floorplan
 	$(RUN) $(OPENROAD) -exit -no_init flow/floorplan.tcl > $(BUILD_DIR)/floorplan/floorplan.log 2>&1 || (grep -E "CHECK|ERROR|Error" $(BUILD_DIR)/floorplan/floorplan.log | tail -20; tail -5 $(BUILD_DIR)/floorplan/floorplan.log; exit 1)
 	@grep -E "^(CHECK|scan|taps|floorplan)" $(BUILD_DIR)/floorplan/floorplan.log
 
 gplace: $(GPLACE)
-$(GPLACE): flow/gplace.tcl $(FLOORPLAN) $(SETTINGS) $(SDC) | platform
+$(eval $(call content_stamp,gplace,floorplan,flow/gplace.tcl))
+$(GPLACE): $(STAMPS)/gplace.sha $(FLOORPLAN) | platform
 	@mkdir -p $(BUILD_DIR)/place
 	$(RUN) $(OPENROAD) -exit -no_init flow/gplace.tcl > $(BUILD_DIR)/place/gplace.log 2>&1 || (grep -E "CHECK|ERROR|Error" $(BUILD_DIR)/place/gplace.log | tail -20; tail -5 $(BUILD_DIR)/place/gplace.log; exit 1)
 	@grep -E "^(CHECK|core_clk|in_clk|gplace)" $(BUILD_DIR)/place/gplace.log
 
 place: $(PLACE) check_floorplan
-$(PLACE): flow/place.tcl $(GPLACE) $(SETTINGS) $(SDC) | platform
+$(eval $(call content_stamp,place,gplace,flow/place.tcl))
+$(PLACE): $(STAMPS)/place.sha $(GPLACE) | platform
 	$(RUN) $(OPENROAD) -exit -no_init flow/place.tcl > $(BUILD_DIR)/place/place.log 2>&1 || (grep -E "CHECK|ERROR|Error" $(BUILD_DIR)/place/place.log | tail -20; tail -5 $(BUILD_DIR)/place/place.log; exit 1)
 	@grep -E "^(CHECK|core_clk|in_clk|density|place)" $(BUILD_DIR)/place/place.log
 

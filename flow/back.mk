@@ -42,27 +42,32 @@ endef
 # ------------------------------------------------------------------------------
 
 scan: $(SCAN)
-$(SCAN) $(CHAINS) &: flow/scan_stitch.tcl $(PLACE) $(SETTINGS) $(SDC)
+$(eval $(call content_stamp,scan,place,flow/scan_stitch.tcl))
+$(SCAN) $(CHAINS) &: $(STAMPS)/scan.sha $(PLACE)
 	$(call stage,flow/scan_stitch.tcl,$(BUILD_DIR)/scan/scan_stitch.log)
 	@grep -E "^scan:" $(BUILD_DIR)/scan/scan_stitch.log
 
 cts: $(CTS)
-$(CTS): flow/cts.tcl $(SCAN) $(SETTINGS) $(SDC)
+$(eval $(call content_stamp,cts,scan,flow/cts.tcl))
+$(CTS): $(STAMPS)/cts.sha $(SCAN)
 	$(call stage,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
 	@grep -E "^(cts:|core_clk|in_clk)" $(BUILD_DIR)/cts/cts.log
 
 groute: $(GROUTE)
-$(GROUTE): flow/groute.tcl $(CTS) $(SETTINGS) $(SDC)
+$(eval $(call content_stamp,groute,cts,flow/groute.tcl))
+$(GROUTE): $(STAMPS)/groute.sha $(CTS)
 	$(call stage,flow/groute.tcl,$(BUILD_DIR)/route/groute.log)
 	@grep -E "^(core_clk|in_clk)" $(BUILD_DIR)/route/groute.log
 
 droute: $(DROUTE)
-$(DROUTE): flow/droute.tcl $(GROUTE) $(SETTINGS)
+$(eval $(call content_stamp,droute,groute,flow/droute.tcl))
+$(DROUTE): $(STAMPS)/droute.sha $(GROUTE)
 	$(call stage,flow/droute.tcl,$(BUILD_DIR)/route/droute.log)
 	@grep -E "^droute:" $(BUILD_DIR)/route/droute.log
 
 finish: $(FINAL)
-$(FINAL) $(SPEFS) $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).v &: flow/finish.tcl $(DROUTE) $(SETTINGS)
+$(eval $(call content_stamp,finish,droute,flow/finish.tcl))
+$(FINAL) $(SPEFS) $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).v &: $(STAMPS)/finish.sha $(DROUTE)
 	$(call stage,flow/finish.tcl,$(BUILD_DIR)/final/finish.log)
 
 # Streams a DEF to GDS with the kit's cells. The fakeregfile has no layout,
@@ -81,20 +86,24 @@ define stream
 endef
 
 gds: $(GDS)
-$(GDS): flow/stream_gds.py $(FINAL)
+$(eval $(call content_stamp,gds,finish,flow/stream_gds.py))
+$(GDS): $(STAMPS)/gds.sha $(FINAL)
 	$(call stream,$(BUILD_DIR)/final/$(DESIGN).def,$@)
 
 # One session a corner, so that each view holds only its own corner
 views: $(LIBERTY) $(LEF)
-$(BUILD_DIR)/final/$(DESIGN)_%.lib: flow/views.tcl $(FINAL) $(SDC)
+$(eval $(call content_stamp,views,finish,flow/views.tcl))
+$(BUILD_DIR)/final/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(FINAL)
 	$(call stage,flow/views.tcl,$(BUILD_DIR)/final/views_$*.log,CORNER=$*)
 $(LEF): $(BUILD_DIR)/final/$(DESIGN)_TT.lib
 
 eco: $(ECO_GDS)
-$(ECO): flow/eco.tcl $(FINAL) $(SETTINGS) $(SDC)
+$(eval $(call content_stamp,eco,finish,flow/eco.tcl))
+$(ECO): $(STAMPS)/eco.sha $(FINAL)
 	$(call stage,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
 	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
-$(ECO_GDS): flow/stream_gds.py $(ECO)
+$(eval $(call content_stamp,eco_gds,eco,flow/stream_gds.py))
+$(ECO_GDS): $(STAMPS)/eco_gds.sha $(ECO)
 	$(call stream,$(BUILD_DIR)/eco/$(DESIGN).def,$@)
 
 # ------------------------------------------------------------------------------

@@ -24,6 +24,35 @@ name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets in scan shift
+# ----------------------------------------------------------------------------
+
+# The specification's port budgets carry no mode, while the locked limits
+# state them for the functional mode alone. They hold in scan shift too.
+[[timing.port]]
+name      = "pix_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "trk_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "egr_*"
+modes     = ["scan_shift"]
+output_ns = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -31,6 +31,8 @@ step() {
 
 step model          make model
 step cases          make check-cases
+step fourstate      make fourstate
+step fourstate_cut  make fourstate_cut
 step signoff_bench  signoff run signoff/stripe_splitter.toml --only lock,design,bench,mutants --out build/ci/signoff
 step flow_place     make place
 step signoff_early  signoff run signoff/stripe_splitter.toml --early build/place/3_place.odb
