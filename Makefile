@@ -62,6 +62,10 @@ mutants:
 early: $(PLACE)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE)
 
+# Rebuilds to GDS, then runs the sign-off command and the project's scripts
+signoff:
+	bash tests/signoff.sh
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -35,7 +35,7 @@ STAMPS         = $(BUILD_DIR)/stamps
 PLATFORM_FILES = $(BUILD_DIR)/platform/platform.tcl $(BUILD_DIR)/platform/*.txt
 
 define content_stamp
-$(STAMPS)/$(1).sha: FORCE | platform
+$(STAMPS)/$(1).sha: FORCE $(if $(2),$(STAMPS)/$(2).sha) | platform
 	@mkdir -p $(STAMPS)
 	@sha256sum $(3) $(if $(2),$(STAMPS)/$(2).sha) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi

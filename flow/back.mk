@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: scan cts groute droute finish gds views eco scan_shift scan_shift_cut \
-        clock_skew stage_margins correlation rc_fit back_reports clean_back
+        clock_skew stage_margins correlation rc_fit back_reports check_final clean_back
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -145,6 +145,12 @@ rc_fit: $(FINAL)
 	@mkdir -p $(REPORTS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/rc_fit.tcl > $(REPORTS)/rc_fit.log 2>&1 || (tail -5 $(REPORTS)/rc_fit.log; exit 1)
 	@grep -E "^rc_fit:" $(REPORTS)/rc_fit.log
+
+# Floorplan, scan chain and threshold-voltage targets on the final database
+check_final: $(FINAL)
+	@mkdir -p $(REPORTS)
+	CHECK_ODB=$(FINAL) CHECK_CHAINS=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.log | grep -E "^(CHECK|scan chain|check_floorplan)"; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 back_reports: clock_skew correlation stage_margins rc_fit
 

@@ -203,7 +203,105 @@ foreach inst [$block getInsts] {
 }
 result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
 result [expr {$enable_miss == 0}] "every scan flop has SE on scan_en ($enable_miss do not)"
-puts "NOT CHECKED: scan chain order and length, because the chains are stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Scan chains (stitched databases)
+# ------------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# A clock pin is traced up through tree buffers, inverters and clock gates
+# to its port.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 48} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# From each scan output the chain is walked back from QN to SI through
+# buffers and delay cells that repair may have added, up to its scan input.
+set bterm_of [dict create]
+foreach bterm [$block getBTerms] { dict set bterm_of [string map {\\ {}} [$bterm getName]] $bterm }
+
+proc walk_chain {index} {
+    set net [[dict get $::bterm_of "scan_out\[$index\]"] getNet]
+    set flops {}
+    for {set hops 0} {$hops < 20000} {incr hops} {
+        foreach port [$net getBTerms] {
+            if {[string map {\\ {}} [$port getName]] eq "scan_in\[$index\]"} { return [list ok [lreverse $flops]] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return [list "undriven net [$net getName]" $flops] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[[$driver getMTerm] getName] ne "QN"} { return [list "[$inst getName] drives the chain from a pin other than QN" $flops] }
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [list "chain runs through [$inst getName] ($master)" $flops]
+        }
+        if {$net eq "NULL"} { return [list "open input on [$inst getName]" $flops] }
+    }
+    return [list "no scan input within 20000 hops" $flops]
+}
+
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
+    set chained 0
+    set lengths {}
+    foreach index [lsort -integer [lmap port [lsearch -all -inline $scan_ports scan_out*] {regsub -all {\D} $port {}}]] {
+        lassign [walk_chain $index] status flops
+        if {$status ne "ok"} {
+            result 0 "chain $index: $status"
+            continue
+        }
+        set domains [lsort -unique [lmap inst $flops {clock_port [$inst findITerm CLK]}]]
+        set last [string map {\\ {}} [[lindex $flops end] getName]]
+        set ends_on_first [regexp {(^|[./])stage1(\[|$)} $last]
+        result [expr {[llength $domains] == 1 && $domains in {core_clk in_clk} && !$ends_on_first && [llength $flops] > 0}] \
+            "chain $index: [llength $flops] flops on [join $domains {, }], last $last"
+        incr chained [llength $flops]
+        lappend lengths [llength $flops]
+    }
+    result [expr {$chained == $scan}] "$chained of $scan scan flops on the chains"
+    if {[llength $lengths]} {
+        puts "scan chain lengths: [join $lengths { }]"
+    }
+} else {
+    puts "NOT CHECKED: scan chain order and length, because the chains are stitched after placement"
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltage share
+# ------------------------------------------------------------------------------
+
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+result [expr {$share <= 32.0}] [format "SLVT share %.1f %% of %d cells (%d), at most 32 %%" $share $logic $slvt]
 
 puts "check_floorplan: $misses miss(es) in $odb"
 if {$misses} { exit 1 }

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh : full build, sign-off run and the project's own scripts
+# ==============================================================================
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+logs=build/signoff_steps
+mkdir -p "$logs"
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED"
+    fi
+    tail -12 "$logs/$name.log"
+}
+
+# ------------------------------------------------------------------------------
+# Build to GDS
+# ------------------------------------------------------------------------------
+
+step build          make gds views
+
+# ------------------------------------------------------------------------------
+# Sign-off command, both modes, SS, TT and FF
+# ------------------------------------------------------------------------------
+
+step signoff        signoff run signoff/stripe_splitter.toml
+
+# ------------------------------------------------------------------------------
+# Project scripts
+# ------------------------------------------------------------------------------
+
+step scan_shift     make scan_shift
+step scan_shift_cut make scan_shift_cut
+step fourstate      make fourstate
+step targets        make check_final
+step clock_skew     make clock_skew
+step correlation    make correlation
+step stage_margins  make stage_margins
+step rc_fit         make rc_fit
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
