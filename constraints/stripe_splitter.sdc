@@ -101,19 +101,30 @@ set_output_delay {*}$in_outside -min 0   $pixel_outputs
 
 # Each chain is timed against the clock of the flops that its ports reach,
 # and against core_clk while the chains are not stitched.
+# A scan input is followed forward through its buffers to the first flop, a
+# scan output backward to the last one. Instance names hold brackets, so
+# pins are found from their cell objects and never by a name pattern.
 proc chain_clock {port} {
-    set nets [get_nets -quiet [get_full_name $port]]
-    for {set hop 0} {$hop < 2} {incr hop} {
+    set forward [expr {[get_property $port direction] eq "input"}]
+    set follow [expr {$forward ? "input" : "output"}]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]
+    for {set hop 0} {$hop < 8} {incr hop} {
         set next {}
-        foreach pin [get_pins -quiet -of_objects $nets] {
-            set cell [get_full_name [get_cells -of_objects $pin]]
-            set clock_pin [get_pins -quiet $cell/CLK]
-            if {[llength $clock_pin]} {
-                foreach clock [get_property $clock_pin clocks] { return [get_full_name $clock] }
+        foreach pin $pins {
+            if {[get_property $pin direction] ne $follow} continue
+            set cell_pins [get_pins -of_objects [get_cells -of_objects $pin]]
+            foreach cell_pin $cell_pins {
+                if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+                    foreach clock [get_property $cell_pin clocks] { return [get_name $clock] }
+                }
             }
-            lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet $cell/*]]
+            foreach cell_pin $cell_pins {
+                if {[get_property $cell_pin direction] ne $follow} {
+                    lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $cell_pin]]
+                }
+            }
         }
-        set nets $next
+        set pins $next
     }
     return core_clk
 }
