@@ -116,9 +116,12 @@ SCAN_SHIFT = $(PYTHON) tests/scan_shift/scan_shift.py --netlist $(BUILD_DIR)/fin
 scan_shift: $(FINAL) $(CHAINS)
 	$(SCAN_SHIFT) --work $(BUILD_DIR)/scan_shift
 
-# A copy of the netlist with one link cut must fail.
+# A copy of the netlist with one link cut must fail, and on that chain alone.
 scan_shift_cut: $(FINAL) $(CHAINS)
-	! $(SCAN_SHIFT) --work $(BUILD_DIR)/scan_shift_cut --cut 5:10
+	@mkdir -p $(BUILD_DIR)/scan_shift_cut
+	$(SCAN_SHIFT) --work $(BUILD_DIR)/scan_shift_cut --cut 5:10 > $(BUILD_DIR)/scan_shift_cut/result.log; \
+	status=$$?; cat $(BUILD_DIR)/scan_shift_cut/result.log; \
+	test $$status -eq 1 && grep -qx "scan_shift: FAIL: broken chains: 5" $(BUILD_DIR)/scan_shift_cut/result.log
 
 # ------------------------------------------------------------------------------
 # Measurements
