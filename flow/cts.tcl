@@ -66,11 +66,13 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
 # Bank clock pins onto register leaves
 # ------------------------------------------------------------------------------
 
-# Each pin joins the nearest leaf net of its own clock that is reached through
-# tree buffers alone (no clock gate) and that clocks registers. Dummy loads
-# have no output net.
-proc leaf_nets {root} {
-    set leaves {}
+# Each bank clock pin loads 25 fF, as much as fifty register clock pins, so
+# it gets a leaf buffer of its own beside the pin. That buffer is driven
+# from the same net as the nearest register leaf buffer of its clock, which
+# is reached through tree buffers alone (no clock gate), so the bank is
+# clocked with those registers.
+proc leaf_drivers {root} {
+    set drivers {}
     set queue [list $root]
     while {[llength $queue] > 0} {
         set queue [lassign $queue net]
@@ -86,42 +88,44 @@ proc leaf_nets {root} {
                 incr registers
             }
         }
-        if {$registers > 0} { lappend leaves $net }
+        if {$registers == 0} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
     }
-    return $leaves
-}
-
-# Distance from a point to the nearest register clock pin on a leaf net
-proc leaf_distance {net px py} {
-    set best -1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best < 0 || $distance < $best} { set best $distance }
-    }
-    return $best
+    return $drivers
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set bank_buffer [[ord::get_db] findMaster $root_buffer]
 foreach item $bank_clocks {
     lassign $item inst pin root_name
-    set leaves [leaf_nets [$block findNet $root_name]]
-    if {[llength $leaves] == 0} { error "cts: no register leaf under $root_name" }
+    set drivers [leaf_drivers [$block findNet $root_name]]
+    if {[llength $drivers] == 0} { error "cts: no register leaf buffer under $root_name" }
     set iterm [$inst findITerm $pin]
     lassign [$iterm getAvgXY] found px py
     set best ""
     set best_distance -1
-    foreach net $leaves {
-        set distance [leaf_distance $net $px $py]
-        if {$distance >= 0 && ($best_distance < 0 || $distance < $best_distance)} {
-            set best $net
+    foreach driver $drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [$inst getName] $pin \
+    set name [string map {\\ {} [ _ ] {} . _} [$inst getName]]_$pin
+    set buffer [odb::dbInst_create $block $bank_buffer clkbuf_bank_$name]
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_bank_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "cts: %s/%s on its own buffer beside %s, %.1f um away" [$inst getName] $pin \
         [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
