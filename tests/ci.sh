@@ -29,13 +29,22 @@ step() {
 # Steps
 # ------------------------------------------------------------------------------
 
+# The bench and mutant run takes a few minutes on its own threads, so it
+# runs beside the flow.
+echo "=== signoff_bench: started in the background"
+signoff run signoff/stripe_splitter.toml --only lock,design,bench,mutants --out build/ci/signoff \
+    > build/ci/signoff_bench_run.log 2>&1 &
+bench_pid=$!
+
 step model          make model
 step cases          make check-cases
 step fourstate      make fourstate
 step fourstate_cut  make fourstate_cut
-step signoff_bench  signoff run signoff/stripe_splitter.toml --only lock,design,bench,mutants --out build/ci/signoff
 step flow_place     make place
-step signoff_early  signoff run signoff/stripe_splitter.toml --early build/place/3_place.odb
+step signoff_early  signoff run signoff/stripe_splitter.toml --early build/place/3_place.odb --out build/ci/early
+
+step signoff_bench  wait $bench_pid
+tail -12 build/ci/signoff_bench_run.log
 
 echo
 if [ "$failed" -ne 0 ]; then
