@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: scan cts groute droute finish gds views eco scan_shift scan_shift_cut \
-        clock_skew stage_margins correlation rc_fit back_reports check_final clean_back
+        clock_skew stage_margins correlation rc_fit back_reports check_final picture clean_back
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -154,6 +154,12 @@ check_final: $(FINAL)
 	@mkdir -p $(REPORTS)
 	CHECK_ODB=$(FINAL) CHECK_CHAINS=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.log | grep -E "^(CHECK|scan chain|check_floorplan)"; \
 	    test $${PIPESTATUS[0]} -eq 0
+
+# Layout picture for the README, committed as doc/layout.png
+picture: $(FINAL)
+	@mkdir -p $(REPORTS)
+	PICTURE_ODB=$(FINAL) BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) -exit -no_init flow/report/layout_boxes.tcl > $(REPORTS)/layout_boxes.log 2>&1
+	$(KLAYOUT) -zz -r flow/report/layout_picture.py -rd boxes_file=$(REPORTS)/layout_boxes.txt -rd png_file=doc/layout.png
 
 back_reports: clock_skew correlation stage_margins rc_fit
 

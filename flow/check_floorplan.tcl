@@ -172,9 +172,10 @@ set absent [lmap name $scan_ports {expr {$name in $port_names ? [continue] : $na
 result [expr {![llength $absent]}] "scan ports scan_en, scan_in\[15:0\], scan_out\[15:0\] present[expr {[llength $absent] ? ", missing [join $absent {, }]" : ""}]"
 
 # The enable may have been buffered by repair, so each SE pin is traced back
-# through buffers to the port.
+# through buffers to the port. Repair strings the enable's buffers in long
+# series along the rows, so the walk allows for hundreds of them.
 proc from_port {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} { return 1 }
         }
