@@ -54,13 +54,13 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_mutants
 
 early: $(PLACE)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE) --out $(BUILD_DIR)/signoff_early
 
 # Rebuilds to GDS, then runs the sign-off command and the project's scripts
 signoff:

@@ -29,10 +29,10 @@ step() {
 # Steps
 # ------------------------------------------------------------------------------
 
-# The bench and mutant run takes a few minutes on its own threads, so it
+# The bench, coverage and mutant run takes a few minutes on its own threads, so it
 # runs beside the flow.
 echo "=== signoff_bench: started in the background"
-signoff run signoff/stripe_splitter.toml --only lock,design,bench,mutants --out build/ci/signoff \
+signoff run signoff/stripe_splitter.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff \
     > build/ci/signoff_bench_run.log 2>&1 &
 bench_pid=$!
 
