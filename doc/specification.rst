@@ -264,7 +264,7 @@ with zero samples. The outcome of each reset alone is defined in
 
 The outline is a 1.5:1 rectangle with the long side east-west, because data
 flows from the pixel pins on the west edge to the egress pins on the east
-edge. The first estimate is derived below.
+edge. The first estimate below sized the core for the first full pass.
 
 ====================================== ====================================
 Item                                   Area
@@ -272,11 +272,29 @@ Item                                   Area
 Standard cells                         about 7,500 um2
 SRAM macros, 8 x 8.36 um x 33.6 um     2,247 um2
 Core at 52% utilization                about 18,740 um2
-Core at 1.5:1                          about 168 um by 112 um
+Core at 1.5:1                          168.48 um by 112.32 um
 ====================================== ====================================
 
-Scan, the clock tree and repair add area that this estimate leaves out, so
-the outline is derived again from the first full pass and then fixed.
+Scan, the clock trees and repair add area that this estimate leaves out. On
+the final database of the first full pass (run F1) the standard cells take
+8,035 um2, the taps 95 um2 and the banks 2,247 um2, which is 54.8% of that
+core. Fill and decap are not counted. The core is derived again from these
+areas in the table below. Its sides are multiples of 2.16 um, which is 8
+rows, 40 sites and 45 tracks of M4 and M5, so that rows, sites and pins stay
+on one grid.
+
+====================================== ====================================
+Item                                   Value
+====================================== ====================================
+Cells, taps and banks of run F1        10,377 um2
+Core at 52% utilization                19,956 um2
+Core at 1.5:1                          173.0 um by 115.3 um
+Core on the 2.16 um grid               172.80 um by 114.48 um (1.51:1)
+Run F1's area on that core             52.5%
+Die, with a margin of 2.16 um          177.12 um by 118.80 um
+====================================== ====================================
+
+The floorplan uses this core from run F2 on.
 
 7.2 Bank block
 --------------

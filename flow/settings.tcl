@@ -19,10 +19,10 @@ set ::sdc(scan_shift)     {constraints/scan_shift.sdc}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core derived from 7,500 um2 of cells and 2,250 um2 of banks at 52 % use,
-# at an aspect ratio of 1.5 (east-west by north-south).
-set ::floorplan(core_width)     168.48
-set ::floorplan(core_height)    112.32
+# Core derived from the 10,377 um2 of cells, taps and banks of the first
+# full pass at 52 % use and 1.5:1, on a 2.16 um grid (8 rows, 45 tracks).
+set ::floorplan(core_width)     172.80
+set ::floorplan(core_height)    114.48
 set ::floorplan(core_margin)    2.16
 set ::floorplan(utilization)    52
 

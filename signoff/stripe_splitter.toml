@@ -71,3 +71,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings between in_clk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["in_rst_n", "core_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asynchronous and enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_window.in_request", "u_window.core_request", "u_window.u_in_request_core.stage2", "u_window.u_core_request_in.stage2"]
+reason = "window restart request and acknowledge levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_window.fill_gray", "u_window.release_gray"]
+reason = "Gray-coded group pointers that step by one group at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.request_toggle", "u_config.ack_toggle"]
+reason = "configuration request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.staged"]
+reason = "staged pass entry, held in the ingress domain from the request toggle until the core acknowledges, and taken by the core only after the toggle has passed its synchronizer"
+
