@@ -30,14 +30,15 @@ RUN        = /usr/bin/time -f "%e s elapsed, %M kB peak"
 # their dates. Each stage's stamp holds the checksums of its scripts,
 # settings and constraints and of the stamp of the stage before it, and is
 # rewritten only when one of them differs, so a fresh checkout rebuilds
-# nothing that an existing build folder already holds.
+# nothing that an existing build folder already holds. The build folder's
+# own path is left out, so that a build folder keeps its stamps when moved.
 STAMPS         = $(BUILD_DIR)/stamps
 PLATFORM_FILES = $(BUILD_DIR)/platform/platform.tcl $(BUILD_DIR)/platform/*.txt
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE $(if $(2),$(STAMPS)/$(2).sha) | platform
 	@mkdir -p $(STAMPS)
-	@sha256sum $(3) $(if $(2),$(STAMPS)/$(2).sha) > $$@.new
+	@sha256sum $(3) $(if $(2),$(STAMPS)/$(2).sha) | sed 's| $(BUILD_DIR)/| BUILD/|' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
