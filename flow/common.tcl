@@ -27,11 +27,13 @@ proc read_constraints {mode} {
     foreach file $::sdc($mode) { read_sdc $file }
 }
 
-# Placement estimates use the kit's fitted per-layer RC. M8 and M9 carry no
-# resistance in the kit, which stops the grid analysis, so they get the
-# extraction rules' values.
+# Placement and global-route estimates use per-layer RC fitted to this
+# block's extracted parasitics, over the kit's values for the layers that
+# carry too little wire to fit. M8 and M9 carry no resistance in the kit,
+# which stops the grid analysis, so they get the extraction rules' values.
 proc setup_parasitics {} {
     source $::platform(set_rc)
+    source flow/rc_fit.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
     set_routing_layers -signal [join $::platform(signal_layers) -] -clock [join $::platform(clock_layers) -]

@@ -145,7 +145,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design
+
+# Slews are repaired with a fifth in hand, since the routed wires of a flop
+# output reached 0.343 ns against the 0.32 ns limit in the first full pass.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Delay cells are barred from logic and serve hold repair only.

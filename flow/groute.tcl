@@ -27,7 +27,9 @@ unset_case_analysis [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 set setup_margin 10
-set hold_margin  5
+# Sign-off read hold 3 ps worse than the flow on two scan inputs of the
+# first full pass.
+set hold_margin  10
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -57,7 +59,10 @@ report_worst_slack -min -digits 1
 # Repair at global-route parasitics
 # ------------------------------------------------------------------------------
 
-repair_design
+
+# Slews are repaired with a fifth in hand, since the routed wires of a flop
+# output reached 0.343 ns against the 0.32 ns limit in the first full pass.
+repair_design -slew_margin 20 -cap_margin 20
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 detailed_placement

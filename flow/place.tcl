@@ -17,8 +17,11 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 1 [lindex $::platform(tie_low) 0]/[lindex $::platform(tie_low) 1]
 repair_tie_fanout -separation 1 [lindex $::platform(tie_high) 0]/[lindex $::platform(tie_high) 1]
 
+# Every port that switches meets a buffer of its own, the reset pins too.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -117,10 +117,12 @@ close $report
 # ------------------------------------------------------------------------------
 
 # Flattening is followed by opt_clean only: opt_merge would share equal
-# pipeline registers across lanes and give one flop a die-wide fanout.
+# pipeline registers across lanes and give one flop a die-wide fanout. The
+# ports stay buses, as the RTL has them, so that the netlists can stand in
+# for the RTL in simulation.
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -hicell {*}$::platform(tie_high) -locell {*}$::platform(tie_low)
 insbuf -buf $::platform(driver) A Y
 opt_clean -purge

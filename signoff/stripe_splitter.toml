@@ -6,10 +6,14 @@ include = "signoff/stripe_splitter.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The build folder; another one is named with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/stripe_splitter.v"
-odb   = "build/final/stripe_splitter.odb"
-gds   = "build/final/stripe_splitter.gds"
+synth = "$build/synth/stripe_splitter.v"
+odb   = "$build/final/stripe_splitter.odb"
+gds   = "$build/final/stripe_splitter.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
