@@ -208,7 +208,9 @@ Setup uncertainty is 30 ps on ``core_clk`` and 35 ps on ``in_clk``, and hold
 uncertainty is 10 ps on both. Timing derates are 5% early and late on cells
 and nets, and 10% on the SRAMs, which have only a typical view. Setup is
 signed off at SS, 0.63 V and 100 C with OCV, and hold at SS and FF. The port
-budgets in the ``func`` mode are listed below.
+budgets below hold in both modes, since the neighbours' timing does not
+change while the chains shift. The scan ports are budgeted at 500 ps each
+way against the clock of their chain, as a tester allows.
 
 ============================== ============ ============ ===========================
 Interface                      Input delay  Output delay Reason
@@ -216,6 +218,7 @@ Interface                      Input delay  Output delay Reason
 ``pix_`` (``in_clk``)          500 ps       500 ps       adjacent decompressor
 ``trk_`` (``core_clk``)        450 ps       450 ps       sequencer on the south side
 ``egr_`` (``core_clk``)                     550 ps       serializer at the die edge
+``scan_in``, ``scan_out``      500 ps       500 ps       tester, chain's own clock
 ============================== ============ ============ ===========================
 
 5 Crossings
@@ -294,7 +297,7 @@ Run F1's area on that core             52.5%
 Die, with a margin of 2.16 um          177.12 um by 118.80 um
 ====================================== ====================================
 
-The floorplan uses this core from run F2 on.
+The floorplan uses this core from run G2 on.
 
 7.2 Bank block
 --------------

@@ -59,6 +59,10 @@ puts "cts: [llength $bank_clocks] bank clock pins taken off"
 # Trees
 # ------------------------------------------------------------------------------
 
+# Sign-off holds clock pins to 60 ps of slew at TT, and a gated leaf of the
+# first full pass reached 64 ps. At SS the tree is held to 70 ps.
+set_max_transition 70 -clock_path [all_clocks]
+
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
     -sink_clustering_enable -repair_clock_nets

@@ -36,7 +36,9 @@ set ::floorplan(halo)           1.08
 set ::floorplan(m9_pitch)       7.2
 set ::floorplan(m9_width)       1.6
 set ::floorplan(m8_pitch)       10.8
-set ::floorplan(m8_width)       1.6
+# An M8 strap over a bank sets the height of the M6 pad in its stack to M5,
+# and M6 may be at most 0.64 um wide across its direction (M6.W.2).
+set ::floorplan(m8_width)       0.544
 set ::floorplan(macro_m5_width) 0.408
 set ::floorplan(macro_m5_pitch) 4.32
 set ::floorplan(tap_distance)   25

@@ -56,6 +56,15 @@ output_ns = [0.0, 0.55]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# The specification gives the scan ports no budget. The tester is taken to
+# allow half a nanosecond each way in both modes, as the constraints set.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
