@@ -50,12 +50,12 @@ L5      A track at x = 16.0 behind fill 3 reads      serious  Only banks that ho
         bank 2 address 40 while group 3 is written,           read, the others load zero, and the window
         and an X from the SRAM reaches ``egr_data``           check uses the needed span.
         through a zero-weight tap.
-B1      The read path (about 45,700 cells) in the    serious  The bank block moves close to the west edge, placement density per region (to be
-        east half reaches 73% utilization before              the write side uses the west and north       filled from runs)
+B1      The read path (about 45,700 cells) in the    serious  The bank block moves close to the west edge, run P1: east 44.8%, channels 48.7%,
+        east half reaches 73% utilization before              the write side uses the west and north       west 51.7% placement density
         scan, clock tree and repair, and 88% to               strips, track control and the address
         101% after.                                           generator the south strip.
-B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   global-route congestion over the banks
-        about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   (to be filled from runs)
+B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   run G1: no overflow, M6 at 16.6% of its
+        about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   tracks
         M6 tracks.                                            routed around the bank block.
 R1      A second pass-3 packet is held before the    serious  Stream rule 2: a packet for a pass whose     config_update
         last group that the pending entry's first             pending entry waits is sent only after every

@@ -8,11 +8,23 @@ Run records
 
 Each run that decided something has a record in this folder. The table lists
 every run with the stage it reached and its main figures. Slack is at SS for
-setup and at FF for hold, in ps. Area is standard-cell area without fill, in
-um2.
+setup and at FF for hold, in ps. Area is the standard-cell area with taps and
+without fill or banks, in um2. F1 gives the extracted slack of the flow's own
+report, X1 that of the sign-off command. DRC counts the sign-off deck's
+violations, router markers apart.
 
-===== ====================== ======== ========== ========== ========== ========== ========= ===== ======== ========
-Run   Record                 Commit   Stage      WNS core   WNS in     TNS        Hold WNS  Over  DRC      Cells
-===== ====================== ======== ========== ========== ========== ========== ========= ===== ======== ========
-S1    synth_lanes.rst        5ecfcc9  synthesis  n/a        n/a        n/a        n/a       n/a   n/a      57,956
-===== ====================== ======== ========== ========== ========== ========== ========= ===== ======== ========
+=== ===================== ======= ========= ======== ====== ====== ======== ==== === ===== ======
+Run Record                Commit  Stage     WNS core WNS in TNS    Hold WNS Over DRC Area  Cells
+=== ===================== ======= ========= ======== ====== ====== ======== ==== === ===== ======
+S1  synth_lanes.rst       5ecfcc9 synthesis n/a      n/a    n/a    n/a      n/a  n/a 7,013 57,956
+E1  early_constraints.rst none    placement n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
+E2  early_constraints.rst 0a19d8f floorplan n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
+E4  early_constraints.rst 0a19d8f placement n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
+P1  place_cts.rst         0a19d8f placement +21.5    +450.5 0.0    n/a      n/a  n/a 7,452 60,292
+C1  place_cts.rst         53243db tree      +1.4     -97.9  -313.4 +6.2     n/a  n/a n/a   n/a
+C3  place_cts.rst         f0ec671 tree      +13.8    +387.2 0.0    +7.1     n/a  n/a n/a   n/a
+G1  first_pass.rst        f0ec671 groute    -4.6     +384.7 -4.6   +2.3     0    n/a 8,130 62,073
+F1  first_pass.rst        f0ec671 final     +30.7    +394.6 0.0    n/a      0    0   8,130 62,073
+X1  first_pass.rst        f2be5cd sign-off  +30.7    n/a    0.0    -3.0     0    6   8,130 62,073
+G2  first_pass.rst        f2be5cd groute    +10.0    +358.4 0.0    +4.7     0    n/a n/a   n/a
+=== ===================== ======= ========= ======== ====== ====== ======== ==== === ===== ======
