@@ -35,7 +35,7 @@ step build          make gds views
 # Sign-off command, both modes, SS, TT and FF
 # ------------------------------------------------------------------------------
 
-step signoff        signoff run signoff/stripe_splitter.toml
+step signoff        signoff run signoff/stripe_splitter.toml -j 6 --record
 
 # ------------------------------------------------------------------------------
 # Project scripts
