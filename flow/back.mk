@@ -141,7 +141,10 @@ correlation: $(GROUTE) $(FINAL)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/correlation.log 2>&1 || (tail -5 $(REPORTS)/correlation.log; exit 1)
 	@grep -E "^correlation:" $(REPORTS)/correlation.log
 
-stage_margins: $(CTS) $(GROUTE) correlation
+# The correlation run writes the extracted slack that this step reads, and
+# a miss of its own target does not stop this measurement.
+stage_margins: $(CTS) $(GROUTE) $(FINAL)
+	$(MAKE) correlation || test -s $(REPORTS)/final_slack_SS.rpt
 	tclsh flow/report/stage_margins.tcl
 
 rc_fit: $(FINAL)

@@ -27,4 +27,6 @@ G1  first_pass.rst        f0ec671 groute    -4.6     +384.7 -4.6   +2.3     0   
 F1  first_pass.rst        f0ec671 final     +30.7    +394.6 0.0    n/a      0    0   8,130 62,073
 X1  first_pass.rst        f2be5cd sign-off  +30.7    n/a    0.0    -3.0     0    6   8,130 62,073
 G2  first_pass.rst        f2be5cd groute    +10.0    +358.4 0.0    +4.7     0    n/a n/a   n/a
+F3  second_pass.rst       f9f0be7 final     +23.4    +372.5 0.0    n/a      0    0   8,129 63,011
+X3  second_pass.rst       f98d1cb sign-off  +25.3    n/a    0.0    +5.4     0    0   8,129 63,011
 === ===================== ======= ========= ======== ====== ====== ======== ==== === ===== ======

@@ -12,35 +12,26 @@ bilinear interpolation, sending 4-bit gray levels to the blanking-plate
 serializer. It is hardened flat in ASAP7 by the project's own Yosys and
 OpenROAD flow, with full scan in 16 chains and two clock trees.
 
-The picture shows the final database of run F1, drawn by `make picture`:
+The picture shows the final database of run F3, drawn by `make picture`:
 banks in black, RVT cells in blue, LVT in orange, SLVT in red, clock cells in
 green and hold delay cells in violet.
 
-![Layout of run F1](doc/layout.png)
+![Layout of run F3](doc/layout.png)
 
 ## Status
 
-The block is **not signed off**. The full-size design (12 lanes, 62,073
-placed cells with taps, eight banks) has been taken to GDS once (run F1),
-and the sign-off command ran on it in both modes at SS, TT and FF (run X1,
-SIGNOFF FAIL). Setup is met in both modes at every corner, and lvs, equiv,
-rtl, crossings, structure, grid, routing, coverage and mutants pass. The
-misses of X1 and the changes that answer them are listed in the run record
-"Runs G1, D1, F1 and X1: first full pass and sign-off", and the open items
-in `signoff/pending`. The figures below come from commit f2be5cd's runs,
-whose flow is that of commit f0ec671.
-
-Closed: specification, interface definition, review table, reference model,
-RTL (frozen), testbench with coverage and mutants, constraints in both
-modes, the flow to GDS with scan, clock trees, routing and extraction, the
-scan shift and four-state simulations, the floorplan and scan target
-check, and the outline derived from F1.
-
-Open: hold at FF (-3.0 ps), the M6 width rule in the bank grid, clock and
-data slew, reset port buffers, the netlists' bus ports (which kept gate
-simulation, power and IR drop from running), the scan port budget, the
-global-route correlation (33.3% against 95%) and the stage margins. Each
-has a fix committed since X1 that the next full pass will measure.
+The block is **not signed off**. `make signoff` ran end to end on the
+full-size design (run X3, commit f98d1cb, on the final database of run F3:
+12 lanes, 63,011 placed cells with taps, eight banks, core 172.80 um by
+114.48 um). The sign-off command gave SIGNOFF FAIL with one failing check:
+the static IR drop at the banks, 3.17% on VDD and 2.81% on VSS against
+2.5%. Every other check passed in both modes at SS, TT and FF, among them
+slack, clocks, electrical, drc, lvs, equiv, rtl, gatesim, crossings,
+coverage and mutants. Of the project's scripts, the scan shift simulation,
+the four-state run and the floorplan, chain and SLVT check pass; the
+global-route correlation (47.5% against 95%) and one stage margin miss.
+Each miss stands in `signoff/pending`, and the run records in `runs/` give
+the causes.
 
 ## Targets and results
 
@@ -49,24 +40,23 @@ The table compares the specification's targets with the measured results.
 | Target | Limit | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Cells at first synthesis | about 50,000, LANES 12 to 16 | 57,956 at 12 lanes | S1 | 5ecfcc9 |
-| Track latency | at most 15 cycles | 12 | V1 | 0a19d8f |
-| Row of 4,096 beams | at most 342 cycles | 342 | V1 | 0a19d8f |
-| Line and branch coverage | 90% | 100%, 100% | V1 | 0a19d8f |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | V1 | 0a19d8f |
-| Setup, func, SS | 0 ps at 1.0 GHz and 800 MHz | +30.7 ps | X1 | f2be5cd |
-| Hold, func and scan_shift, FF | 0 ps | -3.0 ps (2 endpoints) | X1 | f2be5cd |
-| Clock pin slew at TT | at most 60 ps | 64.4 ps | X1 | f2be5cd |
-| DRC | no class beyond a stock block's | 6 of M6.W.2 | X1 | f2be5cd |
-| LVS, equivalence | pass | pass | X1 | f2be5cd |
-| Utilization (cells, taps, banks) | 52% | 54.8% on the first core, 52.5% derived | F1 | f0ec671 |
-| SLVT share | at most 32% | 22.5% | F1 | f0ec671 |
-| Scan | 16 chains, one domain each | 16 chains of 340 or 341, shift passes | F1 | f0ec671 |
-| Four-state reset run | no unknown control output | pass | V1 | 0a19d8f |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 33.3% | F1 | f0ec671 |
-| Static IR drop | at most 2.5% | not run (netlist ports) | X1 | f2be5cd |
+| Track latency | at most 15 cycles | 12 | X3 | f98d1cb |
+| Row of 4,096 beams | at most 342 cycles | 342 | X3 | f98d1cb |
+| Line and branch coverage | 90% | 100%, 100% | X3 | f98d1cb |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | X3 | f98d1cb |
+| Setup, func, SS | 0 ps at 1.0 GHz and 800 MHz | +25.3 ps | X3 | f98d1cb |
+| Hold, both modes, FF | 0 ps | +5.4 ps | X3 | f98d1cb |
+| Clock pin slew at TT | at most 60 ps | 33.7 ps | X3 | f98d1cb |
+| DRC, LVS, equivalence | pass | pass | X3 | f98d1cb |
+| Static IR drop | at most 2.5% | 3.17% VDD, 2.81% VSS | X3 | f98d1cb |
+| Utilization (cells, taps, banks) | 52% | 52.9% | F3 | f9f0be7 |
+| SLVT share | at most 32% | 22.4% | F3 | f9f0be7 |
+| Scan | 16 chains, one domain each | 16 chains of 340 or 341, shift passes | F3 | f9f0be7 |
+| Four-state reset run | no unknown control output | pass | X3 | f98d1cb |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 47.5% | F3 | f9f0be7 |
 
-Run V1 is the sign-off command's bench, coverage and mutant run. The figures
-on the banks rest on their typical-only timing view and are estimates.
+Power and the figures on the banks rest on their typical-only view and are
+estimates. The layout picture above is of run F3.
 
 ## Layout of the repository
 
