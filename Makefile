@@ -94,7 +94,8 @@ mutants:
 early: $(PLACE)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE) --out $(BUILD_DIR)/signoff_early
 
-# Rebuilds to GDS, then runs the sign-off command and the project's scripts
+# Builds to GDS what is out of date, then runs the sign-off command and the
+# project's scripts
 signoff:
 	bash tests/signoff.sh
 

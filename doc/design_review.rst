@@ -9,11 +9,11 @@ Stripe splitter: design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by working concrete cases through
-it, and the later architecture changes R1 to R5 were reviewed in the same way.
-Every finding changed the design. The table gives each failing case, its
-severity, the fix and the bench run, directed case (tests/cases) or flow run
-that covers it.
+The specification was reviewed before design work by working concrete cases
+through it, and the later architecture changes R1 to R5 were reviewed in the
+same way. Every finding changed the design. The table gives each failing case,
+its severity, the fix and the bench run, directed case (tests/cases) or flow
+run that covers it.
 
 ======= ============================================ ======== ============================================ ======================================
 Finding Failing case                                 Severity Fix                                          Covered by
@@ -54,9 +54,9 @@ B1      The read path (about 45,700 cells) in the    serious  The bank block mov
         east half reaches 73% utilization before              the write side uses the west and north       west 51.7% placement density
         scan, clock tree and repair, and 88% to               strips, track control and the address
         101% after.                                           generator the south strip.
-B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   run G1: no overflow, M6 at 16.6% of its
-        about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   tracks
-        M6 tracks.                                            routed around the bank block.
+B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   run F4: no overflow, 35.3% of the M6
+        about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   track length over the bank block
+        M6 tracks.                                            routed around the bank block.                (``bank_tracks.tcl``)
 R1      A second pass-3 packet is held before the    serious  Stream rule 2: a packet for a pass whose     config_update
         last group that the pending entry's first             pending entry waits is sent only after every
         track needs, so the track is never offered            group needed by the track that will first

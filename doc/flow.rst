@@ -15,7 +15,8 @@ KLayout for streaming, and OpenSTA for the read-back of the views. Each stage
 is one Tcl script under ``flow/`` that reads the checkpoint of the stage
 before it and writes its own. ``make`` drives the stages (``flow.mk`` up to
 placement, ``flow/back.mk`` from scan onwards) into ``$(BUILD_DIR)``, which is
-``build`` by default, with ``$(THREADS)`` threads.
+``build`` by default, with ``$(THREADS)`` threads. ``make test`` and ``make
+signoff`` use ``build/`` only.
 
 A stage runs again only when the content of its inputs changes. Each stage
 has a stamp in ``build/stamps`` that holds the checksums of its scripts,
@@ -24,9 +25,9 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 ``flow/cts.tcl`` from the clock tree. Dates play no part, and the build
 folder's own path is left out, so a build folder can be moved.
 
-The figures in this document name the run that made them. Runs S1 to X3 have
-records in ``runs/``. Run F5a is the closing flow run and X5 its sign-off
-run.
+The figures in this document name the run that made them. Runs S1 to X5 have
+records in ``runs/`` (table in ``runs/index.rst``). Run F5a is the closing
+flow run and X5 its sign-off run.
 
 2 ASAP7 set-up
 ==============
@@ -58,9 +59,9 @@ Tracks, RC         the kit's ``make_tracks.tcl`` and ``setRC.tcl``
 --------------
 
 The cell lists are written as text files into ``build/platform``, beside the
-generated settings. LVT, the
-first flavour named, gives the flops, clock buffers, ties, taps and fill. Each
-list and the reason for its content is given below.
+generated settings. LVT, the first flavour named, gives the flops, clock
+buffers, ties, taps and fill. Each list and the reason for its content is
+given below.
 
 ================ ================================== ===============================================
 List             Content                            Reason
@@ -156,9 +157,14 @@ repair hold to 10 ps.
 The report targets are ``check_final`` (floorplan, chain and threshold-voltage
 targets on the final database), ``clock_skew``, ``correlation``,
 ``stage_margins``, ``rc_fit``, ``scan_shift``, ``scan_enable``, ``grid_drop``,
-``pin_table`` and ``picture``. ``make signoff`` builds to GDS and the views
-and runs the sign-off command and the project's own scripts
-(``tests/signoff.sh``).
+``bank_tracks``, ``pin_table`` and ``picture``. ``make signoff`` builds
+whatever is out of date to GDS and the views, and runs the sign-off command
+and the project's own scripts (``tests/signoff.sh``).
+
+``make bank_tracks`` runs ``flow/report/bank_tracks.tcl`` on the global-route
+database ``build/route/5_1_groute.odb``. It gives the share of the M6 track
+length over the bank block that the global-route guides take, which was 35.3%
+in run F4.
 
 4 Fitted RC
 ===========
@@ -234,9 +240,11 @@ Placement     10 ps, with the   none            Run F3 lost 20.8 ps on ``core_cl
                                                 50 ps), and the margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
-Global route  10 ps             10 ps           Setup gained 35.3 ps (F1) and 2.6 ps (F3) from
-                                                global route to extraction. Sign-off run X1 read
-                                                hold 3 ps worse than the flow.
+Global route  10 ps             10 ps           Setup gained 35.3 ps (F1), 2.6 ps (F3) and 10.7 ps
+                                                (F4), and lost 1.3 ps (F5a), from global route to
+                                                extraction. Sign-off run X1 read hold 5.3 ps below
+                                                the flow (+2.3 ps after global route, -3.0 ps at
+                                                FF).
 ECO           0 ps              5 ps            works on the extracted parasitics
 ============= ================= =============== ===================================================
 
@@ -305,12 +313,13 @@ stays pessimistic on most short paths. In run F5a global route read 1.3 ps
 above extraction on the worst slack, and 53.2% of the endpoints were within
 20 ps, so the correlation target of 95% is still missed. The flow's extracted
 slack and the sign-off command's agree within 2 ps in all four runs. Hold at
-sign-off read 3 ps below the flow in run F1, which set the global-route hold
-margin of 10 ps. In run F4 the worst hold at sign-off (-0.8 ps at FF, on one
-scan link) lay 10.6 ps below the flow's worst after global route, so that
-margin fell 0.8 ps short. In run F5a, whose chains follow the clock leaves,
-the worst hold at sign-off was +1.2 ps at FF, 8.7 ps below the flow's +9.9 ps,
-so the margin of 10 ps held.
+sign-off read 5.3 ps below the flow in run F1 (+2.3 ps after global route,
+-3.0 ps at FF in run X1), which set the global-route hold margin of 10 ps. In
+run F4 the worst hold at sign-off (-0.8 ps at FF, on one scan link) lay
+10.6 ps below the flow's worst after global route, so that margin fell 0.8 ps
+short. In run F5a, whose chains follow the clock leaves, the worst hold at
+sign-off was +1.2 ps at FF, 8.7 ps below the flow's +9.9 ps, so the margin of
+10 ps held.
 
 The records also hold the lessons of the partial runs. Run C1 put all eight
 bank write clocks on one leaf net, 312 ps late, so every bank clock pin now
@@ -322,7 +331,7 @@ margin of a fifth, the 70 ps tree slew target and the 0.544 um M8 straps.
 7 Settings of this block
 ========================
 
-``flow/settings.tcl`` holds every value that belongs to this block, by stage.
+``flow/settings.tcl`` holds the values that belong to this block, by stage.
 The values below must be set again for a new block.
 
 ================================ =========== ==============================================
@@ -334,13 +343,13 @@ Setting                          Value       Origin
 ``floorplan(utilization)``       52%         the specification's target
 ``floorplan(bank_west)``         10.8 um     west strip for the ingress logic
 ``floorplan(bank_channel)``      15.12 um    channel of at least 14 um between facing banks
-``floorplan(halo)``              1.08 um     keep-out around every bank
+``floorplan(halo)``              1.08 um     keep-out around each bank
 ``floorplan(m9_pitch)``,         4.32 um,    every rail within about 1.7 um of a stack
 ``floorplan(m9_width)``,         1.0 um,
 ``floorplan(m9_offset)``         1.6 um
 ``floorplan(m8_pitch)``,         10.8 um,    straps over the banks, narrow so that the M6
 ``floorplan(m8_width)``          0.544 um    pad of each M5 to M8 stack meets M6.W.2
-``floorplan(macro_m5_pitch)``,   2.16 um,    three or four straps of each net on every bank
+``floorplan(macro_m5_pitch)``,   2.16 um,    three or four straps of each net on each bank
 ``floorplan(macro_m5_width)``    0.408 um
 ``floorplan(tap_distance)``      25 um       taps at most twice this apart in every row
 ``place(density)``               0.62        global placement target density
@@ -366,11 +375,11 @@ adjustments in ``flow/groute.tcl``.
 ``flow/report/grid_drop.tcl`` (``make grid_drop``) estimates the static drop
 of the supply grid on the placed database, so that a grid can be judged
 before a full run. It loads the cells at a mean input activity of 0.1 and each
-bank at 3 mW, feeds every M9 strap along its
-length at 0.7 V, and runs OpenROAD's grid analysis on VDD and VSS with the
-kit's cut resistances. It prints the drop at each bank and at the worst cell,
-and fails when the worst drop exceeds 2.5%. It is an estimate and not the
-sign-off figure. Four variables change its run, as listed below.
+bank at 3 mW, feeds every M9 strap along its length at 0.7 V, and runs
+OpenROAD's grid analysis on VDD and VSS with the kit's cut resistances. It
+prints the drop at each bank and at the worst cell, and fails when the worst
+drop exceeds 2.5%. It is an estimate and not the sign-off figure. Four
+variables change its run, as listed below.
 
 ================ ==============================================================
 Variable         Effect
@@ -387,11 +396,11 @@ Variable         Effect
 The script's first use was the grid trials of runs D1 on placement P4
 ("Runs P4 and D1: supply grid estimates"). On the grid of run F3 it put
 20.7 mV on bank 5, where sign-off run X3 measured 22.2 mV, and its split by
-layer found the M5 to M8 stacks (8.2 mV) and M8 (6.0 mV) as the largest
-parts. The denser grid now in the settings was estimated at 10.5 mV (1.5%) in
-the worst place. Sign-off run X5 measured 7.10 mV (1.015%) on VDD and
-7.13 mV (1.02%) on VSS on this grid, both within the limit and below the
-estimate.
+layer found the M5 to M8 stacks (8.2 mV) and M8 (6.0 mV) as the largest parts.
+The denser grid now in the settings was estimated at 10.5 mV (1.5%, last trial
+of runs D1) in the worst place. Sign-off run X5 measured 7.10 mV (1.015%) on
+VDD and 7.13 mV (1.02%) on VSS on this grid, both within the limit and below
+the estimate.
 
 9 Starting a new block
 ======================

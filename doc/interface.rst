@@ -248,8 +248,9 @@ The due flag records that the release pointer has reached the tag, after which
 the 6-bit tag can no longer be compared with group numbers.
 
 * When the entry is taken, the flag is set if ``(tag - release) mod 64`` is 0
-  or greater than 32. A replacement keeps a flag that is already set. Because the crossing takes a few cycles, the release
-  pointer can have passed the tag by then.
+  or greater than 32. A replacement keeps a flag that is already set. Because
+  the crossing takes a few cycles, the release pointer can have passed the tag
+  by then.
 * When the release pointer moves from ``a`` to ``b``, the flag is set if
   ``(tag - a) mod 64 <= (b - a) mod 64``.
 
@@ -311,7 +312,8 @@ words, one a cycle. With fewer lanes the samples of a track are numbered
 
 The latency from the edge that takes ``trk_word`` to the edge that loads the
 first egress word of that track is 12 core cycles for every lane count from 12
-to 16, against a limit of 15. The figure is fixed and does not depend on earlier tracks.
+to 16, against a limit of 15. The figure is fixed and does not depend on
+earlier tracks.
 
 6 Resets and window restart
 ===========================
@@ -333,18 +335,20 @@ handshake is open, both domains
 
 ``pix_restart`` is high while the ingress domain is in reset or sees the
 handshake open. Every word accepted up to and including the edge at which it
-rises is discarded, whether or not it was written. Both pointers and the release target restart at zero, and both
-ports become ready once the handshake has closed. The decompressor then starts
-again at group 0, word 0.
+rises is discarded, whether or not it was written. Both pointers and the
+release target restart at zero, and both ports become ready once the handshake
+has closed. The decompressor then starts again at group 0, word 0.
 
 ================ ============================================= ==================================================
 Event            Ingress domain                                Core domain
 ================ ============================================= ==================================================
-``in_rst_n``     writer, decoder and port cleared;             tracks in flight run to their end with zero
-alone            ``pix_restart`` high; fill 0                  samples and no error; pending entries cleared;
-                                                               current entries, ``trk_error`` kept
-``core_rst_n``   port stops; staged packet dropped; fill 0;    pipeline, pass table, release and ``trk_error``
-alone            ``pix_restart`` high                          cleared; ``egr_valid`` low
+``in_rst_n``     The writer, decoder and port are cleared,     Tracks in flight run to their end with zero
+alone            ``pix_restart`` is high and fill is 0.        samples and no error. Pending entries are
+                                                               cleared, and current entries and ``trk_error``
+                                                               are kept.
+``core_rst_n``   The port stops, the staged packet is          The pipeline, pass table, release and
+alone            dropped, fill is 0 and ``pix_restart`` is     ``trk_error`` are cleared, and ``egr_valid`` is
+                 high.                                         low.
 ================ ============================================= ==================================================
 
 7 Ordering where requests meet
@@ -368,7 +372,7 @@ Release against a running track            The pointer moves only after the trac
 Reset against a transfer                   No port accepts a transfer while its domain is in reset or the
                                            handshake is open. The first transfer after ``pix_restart`` or
                                            ``trk_ready`` rises is taken normally.
-Track start against fill update            The window check uses the pointer as it stands at each cycle; a
+Track start against fill update            The window check uses the pointer as it stands in each cycle, so a
                                            group filled during a track counts from the next cycle on.
-``trk_error`` causes in one cycle          The flag is set once; the causes are not told apart.
+``trk_error`` causes in one cycle          The flag is set once, and the causes are not told apart.
 ========================================== ====================================================================

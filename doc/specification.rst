@@ -35,8 +35,8 @@ Window                                 256 columns by 32 rows, 8 bits
 Banks                                  8 x ``fakeregfile_128x64``
 Samples                                ``LANES`` per core cycle
 Cycles per 4,096-beam row              342 (12 lanes), 256 (16 lanes)
-Track start to first egress word       12 core cycles (16 lanes)
-Cells                                  57,900 at first synthesis
+Track start to first egress word       12 core cycles (run X5)
+Cells                                  57,956 at first synthesis (run S1)
 ====================================== ==================================
 
 2 Window and banks
@@ -111,10 +111,11 @@ fails the window check reads no bank.
 3.1 Units
 ---------
 
-Each unit is one module in its own file. SRAMs, clock gates and
-synchronizers are placed behind the wrappers ``sram_bank``, ``clock_gate``
-and ``sync_cell``. The cell counts below are the planning estimates for 16
-lanes. The counts measured at the first synthesis are given in section 8.
+Each unit is one module in its own file. SRAMs, clock gates and synchronizers
+are placed behind the wrappers ``sram_bank``, ``clock_gate`` and
+``sync_cell``. The cell counts below are the planning estimates for 16 lanes.
+The counts measured at the first synthesis are given in "Run S1: first full
+synthesis, LANES".
 
 ===================== ======= ================================================ ============
 Unit                  Clock   Function                                         Cells (est.)
@@ -166,12 +167,10 @@ S12     egress register
 ======= ==========================================================
 
 The latency from the edge that takes ``trk_word`` into S0 to the edge that
-loads the first egress word into S12 is exactly 12 core cycles for 16 lanes,
-against a limit of 15. It does not depend on earlier tracks, because every
-track starts on an egress word boundary. With fewer than 16 lanes the
-packer's gearbox can add one cycle, and the exact figure for the chosen
-``LANES`` is stated here once it is fixed. The remaining cycles are a timing
-reserve.
+loads the first egress word into S12 is exactly 12 core cycles with 12 lanes
+(run X5), against a limit of 15. It does not depend on earlier tracks,
+because every track starts on an egress word boundary. The remaining cycles
+are a timing reserve.
 
 ``trk_ready`` rises early enough for a sequencer that holds ``trk_valid`` high
 to get back-to-back tracks, so a 4,096-beam row takes 342 cycles with 12
@@ -237,16 +236,16 @@ Tree to global route    -21.5        4.2
 Global route to final   -2.6         -14.9
 ======================= ============ ==========
 
-With ideal clocks, placement cannot see the skew that the tree adds between
-a launching and a capturing register, and that skew is the loss from
-placement to the tree. Placement therefore times each clock with its
-measured loss added to the setup uncertainty (20 ps on ``core_clk``, 50 ps
-on ``in_clk``), and repairs to a margin of 10 ps, which covers the spread of
-that loss from run to run. The tree stage repairs to 20 ps, since global
-route lost up to 18.4 ps on the first full pass (run F1), and global route
-repairs to 10 ps, since no run lost slack from global route to the final
-extraction. A stage meets its margin when its loss to the next stage is no
-larger than the margin.
+With ideal clocks, placement cannot see the skew that the tree adds between a
+launching and a capturing register, and that skew is the loss from placement
+to the tree. Placement therefore times each clock with its measured loss added
+to the setup uncertainty (20 ps on ``core_clk``, 50 ps on ``in_clk``), and
+repairs to a margin of 10 ps, which covers the spread of that loss from run to
+run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
+the first full pass (run F1), and global route repairs to 10 ps, since the
+largest loss from global route to the final extraction was 1.3 ps (run F5a). A
+stage meets its margin when its loss to the next stage is no larger than the
+margin.
 
 5 Crossings
 ===========
@@ -344,12 +343,12 @@ and 67 um tall, which leaves strips of about 22 um north and south of it.
 The read path from the address generator to the packer holds about 88% of the
 estimated cells, so the bank block is kept as far west as the write side
 allows. The ingress port, packet decoder, tile writer and synchronizers (about
-3,700 cells) use a narrow west strip and the strip north of the bank block. The address generator and the track
-control use the strip south of it, near the ``trk_`` pins. The rotator is
-placed just east of column D, the selector and the lanes fill the east part,
-and the packer lies along the east edge. The flow reports placement density
-for the west strip, the bank strips and the east part as well as for the
-whole core.
+3,700 cells) use a narrow west strip and the strip north of the bank block.
+The address generator and the track control use the strip south of it, near
+the ``trk_`` pins. The rotator is placed just east of column D, the selector
+and the lanes fill the east part, and the packer lies along the east edge. The
+flow reports placement density for the west strip, the bank strips and the
+east part as well as for the whole core.
 
 7.4 Pins
 --------
@@ -370,10 +369,11 @@ south   ``core_clk``, ``core_rst_n``, ``trk_valid``, ``trk_ready``,          92
 7.5 Routing and power grid
 --------------------------
 
-Signal routing uses M1 to M7. The macros block M1 to M4, and M5 and M7 run
-north-south, so only M6 crosses the bank block east-west. About 580 nets cross
-column D on its 1,050 M6 tracks, and part of the read bus of the west channel
-is therefore routed around the bank block through the north and south strips.
+Signal routing uses M2 to M7, and M1 is left to the cell pins and the
+follow-pins. The macros block M1 to M4, and M5 and M7 run north-south, so only
+M6 crosses the bank block east-west. About 580 nets cross column D on its
+1,050 M6 tracks, and part of the read bus of the west channel is therefore
+routed around the bank block through the north and south strips.
 
 The power grid uses M1 and M2 follow-pins on the standard-cell rows, stacked
 vias, and straps on M8 (horizontal, over the banks only) and M9 (vertical).
@@ -382,13 +382,14 @@ for each net. Static IR drop must stay within 2.5% per rail (17.5 mV) with
 each SRAM taken at 3 mW, which is 4.3 mA on each rail of a bank.
 
 A bank's M4 rails (43 of each net, 0.096 um wide) join M5 straps of 0.408 um
-at a pitch of 2.16 um, so that every bank has three of each net. M8 straps of
-0.544 um at 10.8 um cross them, and each crossing holds a stack of V5, V6 and
-V7 with 14 cuts a layer. The M8 width is set by the M6 pad in the stack,
-which may be at most 0.64 um across (M6.W.2). The drop that a bank's own
-current takes through this grid follows from the kit's resistances, as the
-table below shows for one rail (0.46 ohm per square on M4 and M5, 0.34 on
-M8; 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7, 6.3 on V8).
+at a pitch of 2.16 um, so that every bank has at least three of each net. M8
+straps of 0.544 um at 10.8 um cross them, and each crossing holds a stack of
+V5, V6 and V7 with 14 cuts a layer. The M8 width is set by the M6 pad in the
+stack, which may be at most 0.64 um across (M6.W.2). The drop that a bank's
+own current takes through this grid follows from the kit's resistances, as the
+table below shows for one rail. The sheet resistance is 0.46 ohm per square on
+M4 and M5 and 0.34 on M8, and a cut is 11.8 ohm on V4 and V5, 8.2 on V6 and V7
+and 6.3 on V8.
 
 =================== ================================ ========== ========
 Segment             Elements of one net, one bank    Resistance Drop
@@ -416,7 +417,6 @@ whose cell count is nearest 50,000, and it is never changed to pass a check.
 One lane costs about 2,600 cells (its ``interp_lane``, its share of the
 selector, and two accumulators in the address generator). With 12 lanes a row
 takes ``ceil(4096 / 12)`` = 342 cycles, which meets the throughput target, and
-the step limits of section 2.3 widen. The first synthesis gave about 71,000
-cells with 16 lanes and 57,900 with 12, so ``LANES`` is 12, the default of the
-top module. The exact latency for 12 lanes replaces the 16-lane figure of
-section 3.2 once it is measured.
+the step limits of section 2.3 widen. The first synthesis (run S1) gave
+71,053 cells with 16 lanes and 57,956 with 12, so ``LANES`` is 12, the default
+of the top module.

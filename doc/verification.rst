@@ -148,8 +148,12 @@ missing tool, a missing verdict or fewer than 11 proved assertions.
 which run V2 catches in ``test=reset_core``. It must fail with a
 counterexample, and it does.
 
-The results of the proof runs on the RTL of commit 3e568a4 are listed
-below. The last two set the edge bound with the script's ``--edges`` option.
+The script's ``--edges`` option sets another edge bound, as in this run::
+
+    python3 tests/window_proof/window_proof.py --mutant 103 --edges 14 --work build/window_proof_14
+
+The results of the proof runs on the RTL of commit 3e568a4, the RTL of run
+V2, are listed below. The last two set the edge bound in this way.
 
 ================================ ========= ===================================
 Run                              Time      Result
@@ -175,14 +179,14 @@ record that it changes no output at the specified clocks.
 3 Four-state reset simulation
 =============================
 
-``make fourstate`` simulates the RTL in Icarus Verilog with every input
-other than the clocks and resets unknown, asserts both resets, releases
-them and then samples every control output (``pix_ready``, ``pix_restart``,
+``make fourstate`` simulates the RTL in Icarus Verilog with every input other
+than the clocks and resets unknown, asserts both resets, releases them and
+then samples every control output (``pix_ready``, ``pix_restart``,
 ``trk_ready``, ``trk_error``, ``trk_fill``, ``egr_valid``, ``egr_start``) on
 each falling edge of its clock for 400 core cycles. None may be unknown, and
 ``egr_data`` must be known while ``egr_valid`` is low. The run passes with 0
-unknown samples. ``make fourstate_cut`` repeats it on a copy of the RTL whose
-``trk_error`` register has lost its reset and must fail, and does.
+unknown samples (run X5). ``make fourstate_cut`` repeats it on a copy of the
+RTL whose ``trk_error`` register has lost its reset and must fail, and does.
 
 Icarus takes the else branch of an ``if`` whose condition is unknown, so an
 unknown value that reaches a control register only through such a condition
@@ -200,10 +204,11 @@ swapped would look right at the ports. ``make scan_shift_cut`` ties one
 scan input of chain 5 low in a copy of the netlist and must fail on chain 5
 alone.
 
-On the stitched netlist of run C2 the simulation passes all 16 chains
-(5,444 flops, 405 shifts) and the cut copy fails on chain 5. The simulation
-has no cell delays, so it checks the connection of the chains, while shift
-timing is checked by the sign-off command in the ``scan_shift`` mode.
+On the final netlist of run F5a (``make signoff``, run X5) the simulation
+passes all 16 chains (5,444 flops, 405 shifts) and the cut copy fails on
+chain 5 alone. The simulation has no cell delays, so it checks the connection
+of the chains, while shift timing is checked by the sign-off command in the
+``scan_shift`` mode.
 
 5 Checks run by the sign-off command
 ====================================

@@ -236,6 +236,7 @@ clock_skew: $(CTS) $(FINAL)
 
 correlation: $(FINAL) $(SPEFS)
 	@mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/final_slack_SS.rpt
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/correlation.log 2>&1 || (tail -5 $(REPORTS)/correlation.log; exit 1)
 	@grep -E "^correlation:" $(REPORTS)/correlation.log
 
@@ -249,6 +250,13 @@ rc_fit: $(FINAL)
 	@mkdir -p $(REPORTS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/rc_fit.tcl > $(REPORTS)/rc_fit.log 2>&1 || (tail -5 $(REPORTS)/rc_fit.log; exit 1)
 	@grep -E "^rc_fit:" $(REPORTS)/rc_fit.log
+
+# M6 use over the bank block at global route
+.PHONY: bank_tracks
+bank_tracks: $(GROUTE)
+	@mkdir -p $(REPORTS)
+	$(OPENROAD) -exit -no_init flow/report/bank_tracks.tcl > $(REPORTS)/bank_tracks.log 2>&1 || (tail -5 $(REPORTS)/bank_tracks.log; exit 1)
+	@grep -E "^bank_tracks:" $(REPORTS)/bank_tracks.log
 
 # Pin and supply strap tables for the integration notes
 .PHONY: pin_table

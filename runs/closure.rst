@@ -2,9 +2,9 @@
 .. closure.rst : runs F4, X4, F5a and X5, closure to sign-off
 .. ============================================================================
 
-==========================================
+===========================================
 Runs F4 to X5: supply grid, chains, closure
-==========================================
+===========================================
 
 1 Changes
 =========
@@ -64,14 +64,33 @@ drop, 1.04% on VDD and 1.02% on VSS against 2.5%, so the supply rows left
          to u_rotator.area_lanes[128]$_DFF_P_/SI; 1 of 11456 endpoints miss
 
 The link joined two flops on different clock leaves. F5a, whose chains
-follow the leaves, was signed off with the same 10 ps hold margin. A run
-with a 15 ps global-route hold margin was started as a fallback and
-stopped in global route when X5a (``signoff run`` on F5a) had passed hold.
+follow the leaves, was signed off with the same 10 ps hold margin. Run F5b,
+with a 15 ps global-route hold margin, was started as a fallback and stopped
+in global route when X5a (``signoff run`` on F5a) had passed hold. Neither
+left a figure in these records.
 
 Run X5 ended in SIGNOFF PASS with 28 checks passed and none failed::
 
     SIGNOFF PASS stripe_splitter: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
+
+The six checks marked not applicable found nothing to judge in this block or
+this configuration. The reasons that the command gave are listed below.
+
+=========== ==================================================================
+Check       Reason
+=========== ==================================================================
+frozen      The configuration freezes nothing.
+antenna     The kit has no antenna rules.
+rebuilt     No rebuilt view is listed in the configuration. The check does not
+            stand for a clean rebuild of the flow.
+levels      No macro is a hardened block with a GDS and no netlist.
+faults      No fault is listed for this run.
+record      ``make signoff`` passes ``--record``, so the 15 figures were
+            written to ``runs/signoff.csv`` and not compared.
+=========== ==================================================================
+
+The slack and clock figures of X5 are listed below.
 
 ============================ ============== ============== ==============
 Item                         SS             TT             FF
@@ -83,15 +102,16 @@ Hold slack, scan_shift       +21.5 ps       +10.3 ps       +1.2 ps
 Clock insertion, core_clk    350.0 ps       260.6 ps       210.4 ps
 ============================ ============== ============== ==============
 
-Clock skew was 78.7 ps, port skew 46.6 ps and clock pin slew 33.0 ps. Power
-at the workload's activity is 83.0 mW, of which the banks' stated 3 mW each
-are part, and the static drop is 7.1 mV (1.02%). Both are estimates, since
-the banks have a typical view only. The design has 61,290 placed cells,
-uses 51.7% of the core and has 408,809 um of signal wire. The DRC deck ran
-on 44 of the die's 216 windows, as the command draws them, with 24,940
-markers in the 15 rules that stock blocks break too. Mutants: 30 of 30 and
-19 of 20 control mutants caught (survivor 103, proved equal at the
-specified clocks by ``make window_proof``).
+Clock skew was 78.7 ps, port skew 46.6 ps and clock pin slew 33.0 ps. Power at
+the workload's activity is 83.0 mW, 63.8 mW of it in the banks' typical view,
+and the static drop is 7.1 mV (1.02%). The drop analysis takes each bank at
+3 mW, as the specification states. Both figures are estimates, since the banks
+have a typical view only. The design has 61,290 placed cells, uses 51.7% of
+the core and has 408,809 um of signal wire. The DRC deck ran on 44 of the
+die's 216 windows, as the command draws them, with 24,940 markers in the 15
+rules that stock blocks break too. Mutants: 30 of 30 and 19 of 20 control
+mutants caught (survivor 103, proved equal at the specified clocks by ``make
+window_proof``).
 
 4 Project scripts
 =================

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================
-Runs E1 to E3: early sign-off of the constraints
+Runs E1 to E4: early sign-off of the constraints
 =================================================
 
 The early run of the sign-off command reads the committed constraints in both
@@ -15,8 +15,9 @@ failed the sdc check, because the locked limits state the pixel, track and
 egress budgets for the functional mode only, so no port entry gave a budget
 for the delays that the scan shift mode set. It also failed the exceptions
 check on two ``set_false_path -hold`` lines of an earlier version of the
-shared constraints, which matched no path. Those lines were rewritten before
-this record, and the report that named them was not kept.
+common constraints file (``constraints/stripe_splitter.sdc``), which matched
+no path. Those lines were rewritten before this record, and the report that
+named them was not kept.
 
 E2 ran on the floorplan database with the port budgets applied in the
 functional mode only. The sdc check then passed, and the constrained check

@@ -2,16 +2,16 @@
 .. first_pass.rst : first full pass to GDS and its sign-off run
 .. ============================================================================
 
-=====================================================
-Runs G1, D1, F1 and X1: first full pass and sign-off
-=====================================================
+================================================
+Runs G1, F1 and X1: first full pass and sign-off
+================================================
 
 1 Route and finish
 ==================
 
-Run F1 took the database of tree run C3 (commit f0ec671) through global
-route (G1), detailed route (D1), fill, extraction and streaming, on the
-first core of 168.48 um by 112.32 um with 8 threads.
+Run F1 took the database of tree run C3 (commit f0ec671) through global route
+(G1), detailed route, fill, extraction and streaming, on the first core of
+168.48 um by 112.32 um with 8 threads.
 
 Global route ended with no overflow in 26 minutes of iterations. M2 carries
 most of the demand, and M6, the only layer that crosses the banks, is at
@@ -45,23 +45,23 @@ design, bench, coverage, mutants, size, structure, placement, grid, macros,
 lvs, equiv, rtl, crossings, corners, parasitics, exceptions, routing and
 goals. The failures and their causes are listed below.
 
-============ ================================================ ===================================
+============ ================================================ ========================================
 Check        Finding                                          Cause and fix
-============ ================================================ ===================================
+============ ================================================ ========================================
 gatesim,     the netlists lack the RTL's ports ``pix_data``   synthesis split the top ports into
-power, ir    and six more buses, so nothing was simulated     bits; ports stay buses (aac9deb)
-slack        hold -3.0 ps at FF on two scan inputs,           flow hold estimate 3 ps optimistic;
-             ``u_rotator.area_data[266]`` to                  global-route hold margin 10 ps
-             ``u_rotator.sample_enable[7]/SI``                (aac9deb)
+power, ir    and six more buses, so nothing was simulated     bits, so the ports stay buses (aac9deb)
+slack        hold -3.0 ps at FF on two scan inputs,           the flow's hold after global route was
+             ``u_rotator.area_data[266]`` to                  +2.3 ps, 5.3 ps optimistic, so global
+             ``u_rotator.sample_enable[7]/SI``                route repairs hold to 10 ps (aac9deb)
 electrical   slew 0.343 ns against 0.32 ns on four pins of    repair keeps a fifth of slew in hand
-             one flop output; reset pins without a buffer     and every port is buffered (aac9deb)
+             one flop output, and reset pins had no buffer    and every port is buffered (aac9deb)
 clocks       clock slew 64.4 ps at TT against 60 ps on 7      tree held to 70 ps at SS (f9f0be7)
              pins behind the ingress data gate
 drc          6 of M6.W.2, M6 pads of the bank grid's M5 to    M8 straps over the banks 0.544 um
              M8 stacks as tall as the 1.6 um M8 strap         wide (f9f0be7)
 sdc          scan ports have delays but no budget             budget of 500 ps stated (f9f0be7)
 record       no runs/signoff.csv row yet                      the next full run is recorded
-============ ================================================ ===================================
+============ ================================================ ========================================
 
 Setup passed in both modes at every corner. The figures are listed below.
 

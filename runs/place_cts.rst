@@ -2,9 +2,9 @@
 .. place_cts.rst : placement and clock-tree runs of the first full pass
 .. ============================================================================
 
-==============================================
+===============================================
 Runs P1 and C1 to C3: placement and clock trees
-==============================================
+===============================================
 
 1 Placement, run P1
 ===================
@@ -86,7 +86,9 @@ Delay cells inserted         4,487        3,367
 
 Most delay cells serve scan inputs, where a flop's output feeds its chain
 neighbour's SI with no logic between them. In C1, 2,568 of the 4,487 cells
-fed an SI pin and 792 a bank input. The project's script gives these clock figures for C3 at SS, with
+fed an SI pin and 792 a bank input.
+
+``flow/report/clock_skew.tcl`` gives these clock figures for C3 at SS, with
 estimated wires.
 
 =========== ========== ======= ======== ======== ======== =========

@@ -10,12 +10,12 @@ Runs F3 and X3: derived outline and make signoff
 =============================
 
 Run F3 is the full flow of commit f9f0be7 on the core derived from run F1
-(172.80 um by 114.48 um), with the fixes that run X1 called for: bus ports
-in the netlists, a buffer on every port, design repair with a fifth of slew
-and capacitance in hand, a global-route hold margin of 10 ps, M8 straps of
-0.544 um over the banks, a clock slew target of 70 ps at SS, and the RC
-fitted to F1's extraction. X3 is ``make signoff`` on F3 at commit f98d1cb. Nothing was
-rebuilt by it, because every stage's stamp matched.
+(172.80 um by 114.48 um), with the fixes that run X1 called for: bus ports in
+the netlists, a buffer on every port, design repair with a fifth of slew and
+capacitance in hand, a global-route hold margin of 10 ps, M8 straps of
+0.544 um over the banks, a clock slew target of 70 ps at SS, and the RC fitted
+to F1's extraction. X3 is ``make signoff`` on F3 at commit f98d1cb. Nothing
+was rebuilt by it, because every stage's stamp matched.
 
 2 Flow figures
 ==============

@@ -61,15 +61,17 @@ M5 at 2.16 um, M9 at 4.32 x 1.0 um, offset 1.6   6.8       8.0       10.5
 ================================================ ========= ========= =========
 
 The M8 trial ran before the trial script removed P4's M9 pins, so its cell
-figures are those of P4 as built. P4's own settings drawn again on the
-placed cells gave the same bank figures as P4 but other cell figures (16.5
-and 14.5 mV against 14.8 and 21.2 mV); the cause of that difference was not
-found, so the trials are compared with the redrawn row. The last row was taken: M5 straps at 2.16 um give
-every bank three straps of each net and nine stacks, and M9 straps of 1.0 um
-at 4.32 um (1.16 um apart, above the 1.0 um that wide M9 needs) bring every
-rail within 1.7 um of a stack, the rails that a bank's halo cuts short too.
-More M8 straps were not needed, so the M6 tracks over the banks keep their
-pads as before. The grid estimate is 10.5 mV (1.50%) in the worst place.
+figures are those of P4 as built. P4's own settings drawn again on the placed
+cells gave the same bank figures as P4 but other cell figures (16.5 and
+14.5 mV against 14.8 and 21.2 mV). The cause of that difference was not found,
+so the trials are compared with the redrawn row.
+
+The last row was taken. M5 straps at 2.16 um give every bank three straps of
+each net and nine stacks, and M9 straps of 1.0 um at 4.32 um (1.16 um apart,
+above the 1.0 um that wide M9 needs) bring every rail within 1.7 um of a
+stack, the rails that a bank's halo cuts short too. More M8 straps were not
+needed, so the M6 tracks over the banks keep their pads as before. The grid
+estimate is 10.5 mV (1.50%) in the worst place.
 
 3 M6 over the bank block
 ========================

@@ -36,12 +36,13 @@ total                59718      6142     5182       48285    5444     4201
 ==================== ========== ======== ========== ======== ======== ==========
 
 The totals are 71,053 cells at 16 lanes and 57,956 at 12, with 10,778 and
-9,260 um2 of cell and macro area. The value nearest the planned 50,000 cells
-is therefore 12 lanes, and ``LANES`` is fixed at 12. It is not changed again to
-pass a check.
+9,260 um2 of cell and macro area. The value nearest the 50,000 cells of the
+specification is therefore 12 lanes, and ``LANES`` is fixed at 12. It is not
+changed again to pass a check.
 
-The read path came out about 40% above the plan's estimates. The main causes
-are the lane side band (column, row and fractions) that travels with the data
-from S3 to S7, about 800 flops in the rotator, and the byte shifters of the
-selector, which map to two or three ASAP7 cells for each 2:1 mux. At 12 lanes a
-row of 4,096 beams takes 342 cycles, the specification's limit.
+The read path came out about 40% above the estimates of the specification
+(section 3.1). The main causes are the lane side band (column, row and
+fractions) that travels with the data from S3 to S7, about 800 flops in the
+rotator, and the byte shifters of the selector, which map to two or three
+ASAP7 cells for each 2:1 mux. At 12 lanes a row of 4,096 beams takes
+342 cycles, the specification's limit.

@@ -51,6 +51,7 @@ step signoff         signoff run signoff/stripe_splitter.toml -j 6 --record
 step scan_shift      make scan_shift
 step scan_shift_cut  make scan_shift_cut
 step fourstate       make fourstate
+step fourstate_cut   make fourstate_cut
 step targets         make check_final
 step clock_skew      make clock_skew
 step correlation     make correlation

@@ -1,5 +1,5 @@
 // ============================================================================
-// clock_ratio.v : bound on edges of one clock between edges of the other
+// clock_ratio.v : edge bound between the two proof clocks
 // ============================================================================
 
 module clock_ratio #(
