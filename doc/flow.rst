@@ -25,9 +25,12 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 ``flow/cts.tcl`` from the clock tree. Dates play no part, and the build
 folder's own path is left out, so a build folder can be moved.
 
-The figures in this document name the run that made them. Runs S1 to X5 have
+The figures in this document name the run that made them. Runs S1 to X6 have
 records in ``runs/`` (table in ``runs/index.rst``). Run F5a is the closing
-flow run and X5 its sign-off run.
+flow run and X5 its sign-off run. The release run F6 (sign-off run X6,
+commit 449a75a) rebuilt the flow from an empty build folder and gave the same
+final DEF and netlist, byte for byte, so its figures equal those of F5a and
+X5.
 
 2 ASAP7 set-up
 ==============
@@ -311,7 +314,15 @@ The fitted RC brought the worst slack of global route to within 3 ps of
 extraction in run F3, but not the bulk of the endpoints, where the estimate
 stays pessimistic on most short paths. In run F5a global route read 1.3 ps
 above extraction on the worst slack, and 53.2% of the endpoints were within
-20 ps, so the correlation target of 95% is still missed. The flow's extracted
+20 ps, so the correlation target of 95% is still missed. The differences
+(estimate less extraction) of run X5 have a mean of -13.2 ps and a standard
+deviation of 18.3 ps over the 1,000 endpoints. A shift that removed the mean
+alone would bring at most 77.2% of them within 20 ps, so no common scale of
+the layer capacitances can meet the target. The spread comes from the
+estimate's wire model. Global route joins each pin to the centre of its
+0.57 um gcell and routes between gcell centres, so the many short local
+nets carry more estimated wire than they are routed with, by an amount
+that depends on where their pins fall. The flow's extracted
 slack and the sign-off command's agree within 2 ps in all four runs. Hold at
 sign-off read 5.3 ps below the flow in run F1 (+2.3 ps after global route,
 -3.0 ps at FF in run X1), which set the global-route hold margin of 10 ps. In

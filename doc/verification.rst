@@ -60,7 +60,9 @@ Mutants caught, control      18 of 20               14 of 20
 ============================ ====================== ===================
 
 The coverage check leaves out 10 points in constant functions and in code
-that parameters switch off. No exclusion is used.
+that parameters switch off. No exclusion is used. The sign-off runs X5 and
+X6 (release 1.0) gave 100% line and branch coverage and caught 30 of 30 and
+19 of 20 control mutants, with 103 again the survivor.
 
 Run V1 left two control mutants, 92 and 103, as survivors. Run V2 is
 ``signoff run signoff/stripe_splitter.toml --only mutants`` with three

@@ -16,10 +16,11 @@ route, so their rows give the last stage that they finished.
 Slack is at SS for setup and at FF for hold, in ps. Area is the standard-cell
 area without fill or banks, in um2. Up to run X1 it is the flow's figure,
 which includes the taps from placement on (about 95 um2), and from run F3 on
-it is the sign-off command's cell area, which leaves the taps out. F1 gives the extracted slack of the flow's
-own report, X1 that of the sign-off command. DRC counts the sign-off deck's
-violations beyond the rules that stock blocks break too, on the windows that
-the command draws (44 of 216 in runs X3 and X5), router markers apart.
+it is the sign-off command's cell area, which leaves the taps out. F1 gives
+the extracted slack of the flow's own report, X1 that of the sign-off
+command. DRC counts the sign-off deck's violations beyond the rules that
+stock blocks break too, on the windows that the command draws (44 of 216 in
+runs X3, X5 and X6), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== === ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC Area  Cells
@@ -49,4 +50,7 @@ F5a closure.rst           2443ff5     final     +9.6     +379.3 0.0    n/a      
 F5b closure.rst           n/a         tree      n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
 X5a closure.rst           n/a         sign-off  n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
 X5  closure.rst           83482e9     sign-off  +11.1    n/a    0.0    +1.2     0    0   7,891 61,290
+F6  release.rst           449a75a     final     +9.6     +379.3 0.0    n/a      0    0   7,891 61,290
+X6  release.rst           449a75a     sign-off  +11.1    n/a    0.0    +1.2     0    0   7,891 61,290
+X6r release.rst           449a75a     sign-off  +11.1    n/a    0.0    +1.2     0    0   7,891 61,290
 === ===================== =========== ========= ======== ====== ====== ======== ==== === ===== ======

@@ -12,68 +12,62 @@ bilinear interpolation, sending 4-bit gray levels to the blanking-plate
 serializer. It is hardened flat in ASAP7 by the project's own Yosys and
 OpenROAD flow, with full scan in 16 chains and two clock trees.
 
-The picture shows the final database of run F5a, drawn by `make picture`:
-banks in black, RVT cells in blue, LVT in orange, SLVT in red, clock cells in
-green and hold delay cells in violet.
+The picture shows the final database of release run F6, drawn by `make
+picture`: banks in black, RVT cells in blue, LVT in orange, SLVT in red, clock
+cells in green and hold delay cells in violet.
 
-![Layout of run F5a](doc/layout.png)
+![Layout of run F6](doc/layout.png)
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS in `make signoff` (run X5, commit
-83482e9, on the final database of run F5a: 12 lanes, 61,290 placed cells with
-taps, eight banks, core 172.80 um by 114.48 um), but the block is **not
-signed off**, because the project's global-route correlation target is missed
-after three attempts (53.2% against 95%, cause below). All 28 applicable
-checks passed in both modes at SS, TT and FF. The command found nothing to
-judge for frozen, antenna, rebuilt, levels, faults and record (reasons in
-runs/closure.rst). The flow's stages of F5a are those of commit 2443ff5, and
-X5 rebuilt only the views.
+Release 1.0 is commit 449a75a, tagged `v1.0`. One `make signoff` from a clean
+checkout of it with an empty `build/` (flow run F6, sign-off run X6) built the
+block from the RTL to GDS and the hand-off views, and the sign-off command
+gave SIGNOFF PASS in both modes at SS, TT and FF. The block is nevertheless
+**not signed off**, because the project's global-route correlation target is
+missed (53.2% against 95%, run X6). Three different attempts have missed it,
+and it stands in `signoff/pending` with its figure and cause. It was the only
+failing step of the 18 in the release run. The closed and open items are
+listed below.
 
-One project target is still open: the global-route correlation reached
-53.2% of the worst 1,000 endpoints within 20 ps against 95% (run X5). Three
-different attempts have missed it, and it stands in `signoff/pending` with
-its cause (the estimate gives short local nets several times their extracted
-wire capacitance). It was the only failing step of the `make signoff` run.
-These project scripts passed: scan shift and its cut copy, four-state,
-floorplan, chain and SLVT targets, stage margins, and the read-back of the
-hand-off views with their cut copies. The clock skew and RC fit reports ran.
-
-After X5, `make scan_enable` passed on the database of F5a and `make
-worst_paths` ran on it. Both have since joined `make signoff`, as has `make
-window_proof`, which runs on the RTL alone.
-
-Release 1.0 is the commit tagged `v1.0`, built by one `make signoff` from a
-clean checkout with an empty `build/`. Its record, runs/release.rst, is added
-in the commit that follows the tag.
+| Item | State | Figure | Run |
+| --- | --- | --- | --- |
+| Sign-off command, all checks | closed | SIGNOFF PASS, 27 passed (lock not applicable in the clean checkout) | X6 |
+| Sign-off command, release bars | closed | SIGNOFF PASS, 29 passed | X6r |
+| Static IR drop | closed | 1.02% (3.17% in X3) | X6 |
+| Hold at FF | closed | +1.2 ps (-3.0 ps in X1, -0.8 ps in X4) | X6 |
+| Steps of `make signoff` | open | 17 of 18 passed, the correlation failed | X6 |
+| Correlation, worst 1,000 endpoints | open | 53.2% against 95%, because the estimate gives short local nets several times their extracted wire capacitance and its differences from extraction spread with a standard deviation of 18.3 ps | X6 |
 
 ## Targets and results
 
-The table compares the specification's targets with the measured results.
+The table compares the specification's targets with the measured results of
+the release run. Its layout equals that of run F5a, so the figures of X6 are
+those of X5.
 
 | Target | Limit | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X5 | 83482e9 |
-| Track latency | at most 15 cycles | 12 | X5 | 83482e9 |
-| Row of 4,096 beams | at most 342 cycles | 342 | X5 | 83482e9 |
-| Line and branch coverage | 90% | 100%, 100% | X5 | 83482e9 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X5 | 83482e9 |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +11.1 ps | X5 | 83482e9 |
-| Hold, both modes, SS and FF | 0 ps | +21.5 ps (SS), +1.2 ps (FF) | X5 | 83482e9 |
-| Clock pin slew at TT | at most 60 ps | 33.0 ps | X5 | 83482e9 |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X5 | 83482e9 |
-| Static IR drop | at most 2.5% | 1.02% (7.1 mV) | X5 | 83482e9 |
-| Die area | at most 21,100 um2 | 21,042 um2 | X5 | 83482e9 |
-| Utilization (cells, taps, banks) | 52% | 51.7% | X5 | 83482e9 |
-| SLVT share | at most 32% | 23.1% | X5 (database of F5a) | 83482e9 |
-| Scan | 16 chains, one domain each | 16 chains of 340 or 341, shift passes | X5 (database of F5a) | 83482e9 |
-| Four-state reset run | no unknown control output | pass | X5 | 83482e9 |
-| Stage margins | each loss within its stage's margin | pass | X5 (database of F5a) | 83482e9 |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 53.2% (open) | X5 (database of F5a) | 83482e9 |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X6 | 449a75a |
+| Track latency | at most 15 cycles | 12 | X6 | 449a75a |
+| Row of 4,096 beams | at most 342 cycles | 342 | X6 | 449a75a |
+| Line and branch coverage | 90% | 100%, 100% | X6 | 449a75a |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X6 | 449a75a |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +11.1 ps | X6 | 449a75a |
+| Hold, both modes, SS and FF | 0 ps | +21.5 ps (SS), +1.2 ps (FF) | X6 | 449a75a |
+| Clock pin slew at TT | at most 60 ps | 33.0 ps | X6 | 449a75a |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X6 | 449a75a |
+| Static IR drop | at most 2.5% | 1.02% (7.1 mV) | X6 | 449a75a |
+| Die area | at most 21,100 um2 | 21,042 um2 | X6 | 449a75a |
+| Utilization (cells, taps, banks) | 52% | 51.7% | X6 | 449a75a |
+| SLVT share | at most 32% | 23.1% | X6 | 449a75a |
+| Scan | 16 chains, one domain each | 16 chains of 340 or 341, shift passes | X6 | 449a75a |
+| Four-state reset run | no unknown control output | pass | X6 | 449a75a |
+| Stage margins | each loss within its stage's margin | pass | X6 | 449a75a |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 53.2% (open) | X6 | 449a75a |
 
-Power at the workload's activity is 83.0 mW (run X5). Power, the drop and
+Power at the workload's activity is 83.0 mW (run X6). Power, the drop and
 the figures on the banks rest on their typical-only view and are estimates.
-In run X5 the DRC deck's 24,940 markers lie in 15 rules that stock blocks
+In run X6 the DRC deck's 24,940 markers lie in 15 rules that stock blocks
 break too.
 
 ## Layout of the repository
@@ -123,5 +117,30 @@ own scripts: the scan shift simulation, the scan enable timing and
 the four-state simulation, each with its seen-to-fail copy, the equivalence
 proof of mutant 103, the floorplan, scan chain and SLVT targets on the final
 database, clock skew, the global-route correlation, the stage margins, the
-RC fit and the worst paths. `build/` is the output folder. Run F5a took
-about an hour from synthesis to the views on 6 to 8 threads.
+RC fit and the worst paths. `build/` is the output folder. In the release
+run, `make signoff` took 78 minutes from an empty `build/` on 15 cores, 52 of
+them from synthesis to GDS on 8 threads, and detailed routing peaked at
+24.1 GB (run F6).
+
+## Release 1.0
+
+Release 1.0 is commit 449a75a, tagged `v1.0`. Its figures come from one
+`make signoff` on a clean checkout of that commit into an empty `build/`
+(flow run F6, sign-off run X6), and from `signoff run
+signoff/stripe_splitter.toml --release` on the same build in a checkout
+beside the locked limits (run X6r). The record is in runs/release.rst.
+
+The release run rebuilt every stage. Its final DEF and netlist are the same,
+byte for byte, as those of run F5a, and its parasitics differ only in the
+date line, so the flow repeats exactly at its pinned thread count.
+`make views` writes the hand-off views into `build/views`: GDS, the LEF
+abstract, the final netlist, Liberty and SPEF at SS, TT and FF, and the SDC
+of each mode. They are built, not committed, and read back in `make signoff`
+(all 1,452 port figures of the models within tolerance in run X6). The chip
+team's datasheet is doc/integration.rst, and the flow's hand-over for the next
+block is doc/flow.rst.
+
+What stays open in 1.0 is the global-route correlation (53.2% against 95%,
+run X6), listed in `signoff/pending` with its cause. The notes on the hold
+margin at FF (+1.2 ps) and the other known weaknesses are in the release
+record.
