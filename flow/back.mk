@@ -240,6 +240,20 @@ correlation: $(FINAL) $(SPEFS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/correlation.log 2>&1 || (tail -5 $(REPORTS)/correlation.log; exit 1)
 	@grep -E "^correlation:" $(REPORTS)/correlation.log
 
+# Layer capacitance fitted to the estimate's own lengths, and the
+# correlation timed with it on the same netlist. Neither changes the flow.
+.PHONY: estimate_fit correlation_estimate_fit
+estimate_fit: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/estimate_fit.tcl > $(REPORTS)/estimate_fit.log 2>&1 || (tail -5 $(REPORTS)/estimate_fit.log; exit 1)
+	@grep -E "^estimate_fit:" $(REPORTS)/estimate_fit.log
+
+correlation_estimate_fit: estimate_fit
+	@mkdir -p $(REPORTS)/estimate_fit
+	REPORT_DIR=$(REPORTS)/estimate_fit RC_FILE=$(REPORTS)/estimate_fit.tcl \
+	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/estimate_fit/correlation.log 2>&1; \
+	    status=$$?; grep -E "^correlation:" $(REPORTS)/estimate_fit/correlation.log; exit $$status
+
 # The correlation run writes the extracted slack that this step reads, and
 # a miss of its own target does not stop this measurement.
 stage_margins: $(CTS) $(GROUTE) $(FINAL)

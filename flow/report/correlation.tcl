@@ -4,8 +4,11 @@
 
 source flow/common.tcl
 source flow/report/wire_usage.tcl
+source flow/report/reroute.tcl
 
-set output $::build/report
+# RC_FILE times the estimate with another per-layer RC, such as the output
+# of estimate_fit.tcl, and REPORT_DIR keeps its reports apart.
+set output [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$::build/report"}]
 file mkdir $output
 set final $::build/final/$::design
 
@@ -27,6 +30,7 @@ read_db $final.odb
 set ::clock_tree_built 1
 read_constraints func
 setup_parasitics
+if {[info exists ::env(RC_FILE)]} { source $::env(RC_FILE) }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -226,27 +230,7 @@ foreach name [dict keys $nets] {
 # Global route on the same netlist
 # ------------------------------------------------------------------------------
 
-# The global router keeps a detailed route as it stands, so the routed wire
-# is dropped from this session (the database file is not written).
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-# The layer adjustments and iterations are read from the stage's own script,
-# so that the estimate is made exactly as the flow makes it.
-set handle [open flow/groute.tcl]
-set stage [read $handle]
-close $handle
-if {![regexp {\nset adjustments \{([^\}]*)\}} $stage -> adjustments] ||
-    ![regexp {global_route -congestion_iterations (\d+)} $stage -> iterations]} {
-    error "correlation: global-route settings not found in flow/groute.tcl"
-}
-foreach {layer adjustment} $adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $iterations -verbose \
-    -congestion_report_file $output/correlation_congestion.rpt
+reroute_final $block $output/correlation_congestion.rpt
 estimate_parasitics -global_routing
 
 set targets {}
@@ -394,6 +378,7 @@ set rule [string repeat - 118]
 set report [open $output/correlation_split.rpt w]
 puts $report "Global-route estimate less extracted value, in ps, over the worst $endpoints setup"
 puts $report "endpoints of $final.odb timed with ${final}_SS.spef."
+puts $report "Estimate RC: flow/rc_fit.tcl[expr {[info exists ::env(RC_FILE)] ? " over $::env(RC_FILE)" : ""}]"
 
 # Endpoints by path
 puts $report "\nSlack difference = capture - launch - cell - wire + check + path, where check"
@@ -600,6 +585,7 @@ close $report
 # An endpoint without a global-route path counts as a miss.
 set count [dict size $extracted]
 set share [expr {$count ? double($within) / $count : 0.0}]
-puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required" \
-    $within $count $window [expr {100.0 * $share}] [expr {100.0 * $required}]]
+puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required%s" \
+    $within $count $window [expr {100.0 * $share}] [expr {100.0 * $required}] \
+    [expr {[info exists ::env(RC_FILE)] ? ", estimate RC over $::env(RC_FILE)" : ""}]]
 if {$count < $endpoints || $share < $required} { exit 1 }
