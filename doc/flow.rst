@@ -317,12 +317,22 @@ above extraction on the worst slack, and 53.2% of the endpoints were within
 20 ps, so the correlation target of 95% is still missed. The differences
 (estimate less extraction) of run X5 have a mean of -13.2 ps and a standard
 deviation of 18.3 ps over the 1,000 endpoints. A shift that removed the mean
-alone would bring at most 77.2% of them within 20 ps, so no common scale of
-the layer capacitances can meet the target. The spread comes from the
-estimate's wire model. Global route joins each pin to the centre of its
-0.57 um gcell and routes between gcell centres, so the many short local
-nets carry more estimated wire than they are routed with, by an amount
-that depends on where their pins fall. The flow's extracted
+alone would bring at most 77.2% of them within 20 ps. Much of the spread
+comes from the estimate's wire model. Global route joins each pin to the
+centre of its 0.57 um gcell and routes between gcell centres, so the many
+short local nets carry more estimated wire than they are routed with, and a
+path's error grows with its number of such stages.
+
+A fourth attempt fitted the layer capacitances to the estimate's own lengths
+(``make estimate_fit``, run K1 on the netlist of release run F6, "Run K1:
+layer capacitance fitted to the estimate"). Timed with that RC by ``make
+correlation_estimate_fit``, 74.4% of the endpoints were within 20 ps. The
+short nets then matched, but the estimate read 14.5 ps more slack than
+extraction on average and the rotator and selector paths stayed at 47%
+within, because their long nets are routed with more resistance than the
+estimate gives. That RC is not in the flow, since the global-route margin
+of 10 ps would not cover an optimistic estimate. A next block should start
+from ``make estimate_fit`` and widen the global-route setup margin to match. The flow's extracted
 slack and the sign-off command's agree within 2 ps in all four runs. Hold at
 sign-off read 5.3 ps below the flow in run F1 (+2.3 ps after global route,
 -3.0 ps at FF in run X1), which set the global-route hold margin of 10 ps. In

@@ -53,4 +53,5 @@ X5  closure.rst           83482e9     sign-off  +11.1    n/a    0.0    +1.2     
 F6  release.rst           449a75a     final     +9.6     +379.3 0.0    n/a      0    0   7,891 61,290
 X6  release.rst           449a75a     sign-off  +11.1    n/a    0.0    +1.2     0    0   7,891 61,290
 X6r release.rst           449a75a     sign-off  +11.1    n/a    0.0    +1.2     0    0   7,891 61,290
+K1  estimate_fit.rst      34043b7     analysis  n/a      n/a    n/a    n/a      n/a  n/a n/a   n/a
 === ===================== =========== ========= ======== ====== ====== ======== ==== === ===== ======

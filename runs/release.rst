@@ -124,8 +124,9 @@ specification's zero at every corner.
 =================================
 
 The correlation target stays open, as the only row of ``signoff/pending``.
-Three different attempts have missed it ("Stripe splitter: flow hand-over",
-section 6). In X6 the differences between the estimate and extraction have a
+Three different attempts had missed it before the release
+("Stripe splitter: flow hand-over", section 6), and a fourth on the release
+netlist followed (run K1, 74.4%, not adopted). In X6 the differences between the estimate and extraction have a
 mean of -13.2 ps and a standard deviation of 18.3 ps, so removing the mean
 alone would bring no more than 77.2% of the endpoints within 20 ps.
 

@@ -25,8 +25,9 @@ checkout of it with an empty `build/` (flow run F6, sign-off run X6) built the
 block from the RTL to GDS and the hand-off views, and the sign-off command
 gave SIGNOFF PASS in both modes at SS, TT and FF. The block is nevertheless
 **not signed off**, because the project's global-route correlation target is
-missed (53.2% against 95%, run X6). Three different attempts have missed it,
-and it stands in `signoff/pending` with its figure and cause. It was the only
+missed (53.2% against 95%, run X6). Three different attempts before the
+release and a fourth on its netlist (run K1) have missed it, and it stands in
+`signoff/pending` with its figure and cause. It was the only
 failing step of the 18 in the release run. The closed and open items are
 listed below.
 
@@ -37,7 +38,7 @@ listed below.
 | Static IR drop | closed | 1.02% (3.17% in X3) | X6 |
 | Hold at FF | closed | +1.2 ps (-3.0 ps in X1, -0.8 ps in X4) | X6 |
 | Steps of `make signoff` | open | 17 of 18 passed, the correlation failed | X6 |
-| Correlation, worst 1,000 endpoints | open | 53.2% against 95%, because the estimate gives short local nets several times their extracted wire capacitance and its differences from extraction spread with a standard deviation of 18.3 ps | X6 |
+| Correlation, worst 1,000 endpoints | open | 53.2% against 95%, because the estimate gives short local nets several times their extracted wire capacitance and its differences from extraction spread with a standard deviation of 18.3 ps. A capacitance fit to the estimate's own lengths reached 74.4% on the same netlist but reads optimistic, so it is not in the flow | X6, K1 |
 
 ## Targets and results
 
@@ -110,6 +111,9 @@ and runs `signoff run --early` on the placed database.
 gds` and `make views` run the flow to each stage. A stage runs again only
 when the content of its scripts, settings, constraints or the stage before
 it changes. `make grid_drop` estimates the supply drop on the placed design.
+`make estimate_fit` fits the layer capacitance to the global-route estimate,
+and `make correlation_estimate_fit` times the correlation with that fit,
+without changing the flow.
 `make signoff` builds to GDS whatever is out of date (from an empty `build/`
 it builds everything), builds and reads back the hand-off views, runs the
 sign-off command in both modes and at SS, TT and FF, and then the project's
