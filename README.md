@@ -27,9 +27,8 @@ gave SIGNOFF PASS in both modes at SS, TT and FF. The block is nevertheless
 **not signed off**, because the project's global-route correlation target is
 missed (53.2% against 95%, run X6). Three different attempts before the
 release and a fourth on its netlist (run K1) have missed it, and it stands in
-`signoff/pending` with its figure and cause. It was the only
-failing step of the 18 in the release run. The closed and open items are
-listed below.
+`signoff/pending` with its figure and cause. It was the only failing step of
+the 18 in the release run. The closed and open items are listed below.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
