@@ -1,5 +1,5 @@
 # ==============================================================================
-# common.tcl : shared set-up and stage checks for OpenROAD
+# common.tcl : shared set-up, checks and procedures for OpenROAD
 # ==============================================================================
 
 source flow/settings.tcl
@@ -141,4 +141,70 @@ proc report_clock_slack {file} {
         set ::slack($clock) $wns
     }
     close $handle
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc plain {name} { string map {\\ {}} $name }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# A synchronizer's first stage never ends a chain, because the scan output
+# would then load it beside the second stage. The last other flop is moved
+# to the end, and an empty list is returned when every flop is a first stage.
+proc first_stage_off_end {chain} {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $chain $position]
+        if {![regexp {(^|[./])stage1(\[|\$|$)} [plain [$inst getName]]]} {
+            return [concat [lreplace $chain $position $position] [list $inst]]
+        }
+    }
+    return {}
+}
+
+proc open_chain_file {path} {
+    set handle [open $path w]
+    puts $handle "# chain\tposition\tclock\tinstance\tx_um\ty_um"
+    return $handle
+}
+
+# Chain stitching, last QN returned
+proc stitch_chain {handle index clock chain previous} {
+    set position 0
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        lassign [$inst getLocation] x y
+        puts $handle [format "%d\t%d\t%s\t%s\t%.3f\t%.3f" $index $position $clock \
+            [plain [$inst getName]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr position
+    }
+    return $previous
+}
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+proc physical_masters {} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name]
+                || [string match DECAP* $name] || [string match FILLER* $name]} {
+                lappend physical $name
+            }
+        }
+    }
+    return $physical
 }

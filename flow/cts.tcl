@@ -143,8 +143,6 @@ foreach item $bank_clocks {
 # buffers on the shift paths. Within each chain the flops of one leaf now run
 # together, leaves in the order that the chain first reaches them, and each
 # leaf's flops in their old order.
-proc plain {name} { string map {\\ {}} $name }
-
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [plain [$inst getName]] $inst }
@@ -158,13 +156,6 @@ while {[gets $handle line] >= 0} {
     dict lappend chain_rows $index [list $position $clock $name]
 }
 close $handle
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 
 # A buffer left with no load once an SI moves is removed, and its driver in
 # turn.
@@ -183,9 +174,7 @@ proc drop_unloaded {net} {
     }
 }
 
-set sync_first_stage {(^|[./])stage1(\[|\$|$)}
-set chain_file [open $output/scan_chains.tsv w]
-puts $chain_file "# chain\tposition\tclock\tinstance\tx_um\ty_um"
+set chain_file [open_chain_file $output/scan_chains.tsv]
 set joins_before 0
 set joins_after 0
 dict for {index rows} $chain_rows {
@@ -197,14 +186,8 @@ dict for {index rows} $chain_rows {
     foreach inst $flops {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set order [concat {*}[dict values $leaves]]
-
-    # A synchronizer's first stage never ends a chain.
-    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-        if {![regexp $sync_first_stage [plain [[lindex $order $position] getName]]]} break
-    }
-    if {$position < 0} { error "cts: chain $index holds only synchronizer stages" }
-    set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+    set order [first_stage_off_end [concat {*}[dict values $leaves]]]
+    if {[llength $order] == 0} { error "cts: chain $index holds only synchronizer stages" }
 
     foreach list [list $flops $order] counter {joins_before joins_after} {
         foreach left [lrange $list 0 end-1] right [lrange $list 1 end] {
@@ -220,17 +203,7 @@ dict for {index rows} $chain_rows {
     foreach inst $order {
         lappend old_nets [[$inst findITerm SI] getNet]
     }
-    set position 0
-    foreach inst $order {
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        lassign [$inst getLocation] x y
-        puts $chain_file [format "%d\t%d\t%s\t%s\t%.3f\t%.3f" $index $position $clock \
-            [plain [$inst getName]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        incr position
-    }
+    set previous [stitch_chain $chain_file $index $clock $order $previous]
     $output_buffer disconnect
     $output_buffer connect $previous
     foreach net [lsort -unique $old_nets] { drop_unloaded $net }

@@ -35,17 +35,7 @@ global_connect
 write_db $final.odb
 write_def $final.def
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set name [$master getName]
-        if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name]
-            || [string match DECAP* $name] || [string match FILLER* $name]} {
-            lappend physical $name
-        }
-    }
-}
-write_verilog -remove_cells $physical $final.v
+write_verilog -remove_cells [physical_masters] $final.v
 
 # ------------------------------------------------------------------------------
 # Extraction

@@ -15,12 +15,9 @@ set db    [ord::get_db]
 # Settings
 # ------------------------------------------------------------------------------
 
-set chains           16
-set band_rows        4
-set sync_first_stage {(^|[./])stage1(\[|\$|$)}
-set port_buffer      BUFx4_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} [lindex $::platform(flavours) 0]]
-
-proc plain {name} { string map {\\ {}} $name }
+set chains      16
+set band_rows   4
+set port_buffer BUFx4_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} [lindex $::platform(flavours) 0]]
 
 set bterms [dict create]
 foreach bterm [$block getBTerms] { dict set bterms [plain [$bterm getName]] $bterm }
@@ -34,13 +31,6 @@ proc pin_location {name} {
     lassign [[dict get $::bterms $name] getFirstPinLocation] found x y
     if {!$found} { error "scan: port $name is not placed" }
     return [list $x $y]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
 }
 
 # A cell whose outputs load nothing once a tie is cut away is removed, and so
@@ -162,10 +152,6 @@ proc serpentine {a b} {
     return [expr {$ax - $bx}]
 }
 
-proc is_first_stage {inst} {
-    regexp $::sync_first_stage [plain [$inst getName]]
-}
-
 set order {}
 dict for {clock members} $domains {
     set sorted [lsort -command by_x $members]
@@ -179,20 +165,8 @@ dict for {clock members} $domains {
         set half  [expr {$size / 2}]
         set north [lsort -command serpentine [lrange $strip 0 [expr {$half - 1}]]]
         set south [lreverse [lsort -command serpentine [lrange $strip $half end]]]
-        set chain [concat $north $south]
-
-        # A synchronizer's first stage never ends a chain, because the scan
-        # output would then load it beside the second stage.
-        set last [expr {[llength $chain] - 1}]
-        for {set position $last} {$position >= 0} {incr position -1} {
-            if {![is_first_stage [lindex $chain $position]]} break
-        }
-        if {$position < 0} { error "scan: a $clock chain holds only synchronizer stages" }
-        if {$position != $last} {
-            set keep  [lindex $chain $position]
-            set chain [lreplace $chain $position $position]
-            lappend chain $keep
-        }
+        set chain [first_stage_off_end [concat $north $south]]
+        if {[llength $chain] == 0} { error "scan: a $clock chain holds only synchronizer stages" }
 
         set sum 0
         foreach inst $chain { incr sum [lindex [$inst getLocation] 0] }
@@ -223,8 +197,7 @@ proc new_buffer {name location} {
     return $buffer
 }
 
-set chain_file [open $output/scan_chains.tsv w]
-puts $chain_file "# chain\tposition\tclock\tinstance\tx_um\ty_um"
+set chain_file [open_chain_file $output/scan_chains.tsv]
 foreach item $order index $ports {
     lassign $item centre clock chain
     set scan_in  "scan_in\[$index\]"
@@ -238,17 +211,7 @@ foreach item $order index $ports {
     set previous [odb::dbNet_create $block scan_in_buffered_$index]
     [$buffer findITerm Y] connect $previous
 
-    set position 0
-    foreach inst $chain {
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        lassign [$inst getLocation] x y
-        puts $chain_file [format "%d\t%d\t%s\t%s\t%.3f\t%.3f" $index $position $clock \
-            [plain [$inst getName]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        incr position
-    }
+    set previous [stitch_chain $chain_file $index $clock $chain $previous]
 
     # The RTL ties scan_out low. The tie is cut away and the port is driven
     # from the last flop's QN through a buffer by its pin.

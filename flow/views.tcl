@@ -123,16 +123,6 @@ if {$view eq "abstract"} {
     puts "views: abstract written, obstructions to $outline"
 
     # Physical-only cells stay out of the netlist.
-    set physical {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name]
-                || [string match DECAP* $name] || [string match FILLER* $name]} {
-                lappend physical $name
-            }
-        }
-    }
-    write_verilog -remove_cells $physical $views/${::design}.v
+    write_verilog -remove_cells [physical_masters] $views/${::design}.v
     puts "views: netlist written"
 }
