@@ -240,19 +240,31 @@ correlation: $(FINAL) $(SPEFS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/correlation.log 2>&1 || (tail -5 $(REPORTS)/correlation.log; exit 1)
 	@grep -E "^correlation:" $(REPORTS)/correlation.log
 
-# Layer capacitance fitted to the estimate's own lengths, and the
-# correlation timed with it on the same netlist. Neither changes the flow.
-.PHONY: estimate_fit correlation_estimate_fit
-estimate_fit: $(FINAL) $(SPEFS)
-	@mkdir -p $(REPORTS)
-	$(RUN) $(OPENROAD) -exit -no_init flow/report/estimate_fit.tcl > $(REPORTS)/estimate_fit.log 2>&1 || (tail -5 $(REPORTS)/estimate_fit.log; exit 1)
-	@grep -E "^estimate_fit:" $(REPORTS)/estimate_fit.log
+# Per-layer and via RC fitted to the estimate's own geometry, and the
+# correlation timed with that RC on the same netlist. Neither changes the
+# flow: the fit becomes the flow's by copying it to flow/rc_fit.tcl.
+.PHONY: estimate_fit correlation_estimate_fit hold_correlation
+FIT_DIR    = $(REPORTS)/estimate_fit
+FIT_SOURCE ?= $(FINAL)
 
-correlation_estimate_fit: estimate_fit
-	@mkdir -p $(REPORTS)/estimate_fit
-	REPORT_DIR=$(REPORTS)/estimate_fit RC_FILE=$(REPORTS)/estimate_fit.tcl \
-	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(REPORTS)/estimate_fit/correlation.log 2>&1; \
-	    status=$$?; grep -E "^correlation:" $(REPORTS)/estimate_fit/correlation.log; exit $$status
+estimate_fit: $(FINAL) $(SPEFS) rc_fit
+	@mkdir -p $(FIT_DIR)
+	REPORT_DIR=$(FIT_DIR) $(RUN) $(OPENROAD) -exit -no_init flow/report/estimate_fit.tcl > $(FIT_DIR)/probe.log 2>&1 || (tail -5 $(FIT_DIR)/probe.log; exit 1)
+	$(PYTHON) flow/report/estimate_fit.py --extracted $(BUILD_DIR)/final/$(DESIGN)_SS.spef --probe $(FIT_DIR) \
+	    --report $(FIT_DIR)/estimate_fit.rpt --rc-out $(FIT_DIR)/rc_fit.tcl --routed $(REPORTS)/rc_fit.tcl \
+	    --source "$(FIT_SOURCE)"
+
+correlation_estimate_fit: $(FINAL) $(SPEFS)
+	@mkdir -p $(FIT_DIR)/correlation
+	REPORT_DIR=$(FIT_DIR)/correlation RC_FILE=$(FIT_DIR)/rc_fit.tcl \
+	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(FIT_DIR)/correlation/correlation.log 2>&1; \
+	    status=$$?; grep -E "^correlation:" $(FIT_DIR)/correlation/correlation.log; exit $$status
+
+# Hold slack of the worst 1,000 endpoints at FF, estimate against extraction
+hold_correlation: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/hold_correlation.tcl > $(REPORTS)/hold_correlation.log 2>&1 || (tail -5 $(REPORTS)/hold_correlation.log; exit 1)
+	@grep -E "^hold_correlation:" $(REPORTS)/hold_correlation.log
 
 # The correlation run writes the extracted slack that this step reads, and
 # a miss of its own target does not stop this measurement.
@@ -271,6 +283,14 @@ bank_tracks: $(GROUTE)
 	@mkdir -p $(REPORTS)
 	$(OPENROAD) -exit -no_init flow/report/bank_tracks.tcl > $(REPORTS)/bank_tracks.log 2>&1 || (tail -5 $(REPORTS)/bank_tracks.log; exit 1)
 	@grep -E "^bank_tracks:" $(REPORTS)/bank_tracks.log
+
+# Routed wire against its global-route guides, and the tracks that the
+# supply grid blocks
+.PHONY: guide_fidelity
+guide_fidelity: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/guide_fidelity.tcl > $(REPORTS)/guide_fidelity.log 2>&1 || (tail -5 $(REPORTS)/guide_fidelity.log; exit 1)
+	@grep -E "^guide_fidelity:" $(REPORTS)/guide_fidelity.log
 
 # Pin and supply strap tables for the integration notes
 .PHONY: pin_table

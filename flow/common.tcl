@@ -27,17 +27,28 @@ proc read_constraints {mode} {
     foreach file $::sdc($mode) { read_sdc $file }
 }
 
-# Placement and global-route estimates use per-layer RC fitted to this
-# block's extracted parasitics, over the kit's values for the layers that
-# carry too little wire to fit. M8 and M9 carry no resistance in the kit,
-# which stops the grid analysis, so they get the extraction rules' values.
+# The global-route estimate uses per-layer and via RC fitted to this block's
+# extraction, and placement and the tree a default wire RC. M8 and M9 carry
+# no resistance in the kit, which stops the grid analysis, so they get the
+# extraction rules' values.
 proc setup_parasitics {} {
     source $::platform(set_rc)
     source flow/rc_fit.tcl
+    set_wire_rc -signal -resistance [lindex $::place(signal_rc) 0] -capacitance [lindex $::place(signal_rc) 1]
+    set_wire_rc -clock  -resistance [lindex $::place(clock_rc) 0] -capacitance [lindex $::place(clock_rc) 1]
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
     set_routing_layers -signal [join $::platform(signal_layers) -] -clock [join $::platform(clock_layers) -]
     foreach cell $::platform(dont_use) { set_dont_use [get_lib_cells -quiet $cell] }
+}
+
+# Global route with the layer adjustments of the settings
+proc route_globally {congestion_report} {
+    foreach {layer adjustment} $::groute(adjustments) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $::groute(iterations) -verbose \
+        -congestion_report_file $congestion_report
 }
 
 # ------------------------------------------------------------------------------

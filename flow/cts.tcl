@@ -33,7 +33,7 @@ set hold_margin  10
 
 # The kit estimates clock wires at 51 ohm/um, while the trees run on M5 at
 # about 19 ohm/um.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance [lindex $::cts(clock_rc) 0] -capacitance [lindex $::cts(clock_rc) 1]
 
 # ------------------------------------------------------------------------------
 # Bank clock pins off the trees

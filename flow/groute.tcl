@@ -16,7 +16,6 @@ read_db $::build/cts/4_cts.odb
 set ::clock_tree_built 1
 read_constraints func
 setup_parasitics
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # scan_en is left free in the flow, so that shift paths get hold repair too.
@@ -26,21 +25,10 @@ unset_case_analysis [get_ports scan_en]
 # Settings
 # ------------------------------------------------------------------------------
 
-set setup_margin 10
-# Sign-off read hold 3 ps worse than the flow on two scan inputs of the
-# first full pass.
+# Margins cover the estimate's optimism against extraction, measured on the
+# final netlist of run F6 (specification, stage margins).
+set setup_margin 25
 set hold_margin  10
-
-# ------------------------------------------------------------------------------
-# Layers
-# ------------------------------------------------------------------------------
-
-# M2 carries the cells' pin access and M3 the local hops, so both keep spare
-# tracks for the detailed router. Above the banks only M6 runs east-west.
-set adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
-foreach {layer adjustment} $adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # ------------------------------------------------------------------------------
 # Route
@@ -48,8 +36,7 @@ foreach {layer adjustment} $adjustments {
 
 # Global route stops with an error while any overflow is left, so a finished
 # stage has none.
-global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $output/congestion.rpt
+route_globally $output/congestion.rpt
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1
@@ -78,6 +65,18 @@ set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/congestion_timing.rpt
+
+# Legalizing the hold buffers and routing them again can take a path back
+# below the hold margin (scan_in[13] by 11 ps in trial T2), so hold is
+# repaired once more on the legal placement.
+estimate_parasitics -global_routing
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $output/congestion_hold.rpt
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -58,6 +58,29 @@ set ::place(tree_skew,in_clk)   50
 set ::place(max_wns_core)       -50
 set ::place(max_wns_in)         -62
 
+# Default wire RC of the placement and tree estimates (kohm/um, fF/um),
+# fitted to the routed nets of run F1. A refit to run F6 changed these by 2%
+# and placement came out 39 ps worse (trial T1), so they stay.
+set ::place(signal_rc)          {5.23931e-02 1.68241e-01}
+set ::place(clock_rc)           {4.64120e-02 1.51544e-01}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Wire RC of the tree estimates, M5 of the routed fit of run F1
+set ::cts(clock_rc)             {1.90076e-02 1.63830e-01}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global route. M2 carries the
+# cells' pin access and M3 the local hops, so both keep spare tracks for the
+# detailed router.
+set ::groute(adjustments)       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set ::groute(iterations)        100
+
 # ------------------------------------------------------------------------------
 # Power grid estimate
 # ------------------------------------------------------------------------------

@@ -55,6 +55,8 @@ step fourstate_cut   make fourstate_cut
 step targets         make check_final
 step clock_skew      make clock_skew
 step correlation     make correlation
+step hold_corr       make hold_correlation
+step guides          make guide_fidelity
 step stage_margins   make stage_margins
 step rc_fit          make rc_fit
 step scan_enable     make scan_enable

@@ -16,7 +16,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } else {
     setup_parasitics
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -resistance [lindex $::cts(clock_rc) 0] -capacitance [lindex $::cts(clock_rc) 1]
     estimate_parasitics -placement
 }
 

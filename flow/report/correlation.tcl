@@ -326,6 +326,7 @@ foreach name [dict keys $nets] {
 # worst path, and the path term: how much worse the global-route worst path
 # is than that path.
 set term_names {clock short moved plain check path}
+set path_class [dict create]
 set stages [dict create]
 set endpoint_terms [dict create]
 set endpoint_flags [dict create]
@@ -339,10 +340,12 @@ foreach {endpoint split} $extracted {
     set term_sum(clock) [expr {([dict get $estimate capture] - [dict get $split capture]) -
                                ([dict get $estimate launch] - [dict get $split launch])}]
     set term_sum(check) [expr {[dict get $estimate check] - [dict get $split check]}]
+    set short_stages 0
     dict for {key delays} [dict get $split stages] {
-        if {![dict exists $estimate stages $key]} continue
         set net [[db_net [lindex $key 0]] getName]
         set class [lindex [dict get $net_class $net] 0]
+        if {$class eq "short"} { incr short_stages }
+        if {![dict exists $estimate stages $key]} continue
         lassign $delays cell wire
         lassign [dict get $estimate stages $key] estimate_cell estimate_wire
         set cell [expr {$estimate_cell - $cell}]
@@ -364,6 +367,9 @@ foreach {endpoint split} $extracted {
     foreach term $term_names { lappend terms $term_sum($term) }
     dict set endpoint_terms $endpoint $terms
     dict set endpoint_flags $endpoint [list $rotator_path $changed]
+    set stage_count [dict size [dict get $split stages]]
+    dict set path_class $endpoint [expr {$rotator_path ? "rotator" :
+        2 * $short_stages >= $stage_count ? "local" : "other"}]
 }
 foreach pin $clock_pins {
     lassign $::clock_stage($pin) net
@@ -374,11 +380,52 @@ foreach pin $clock_pins {
     dict set stages [list clock $pin] [list $net clock $cell $wire]
 }
 
+# Value at a share of a sorted list, by linear interpolation
+proc percentile {values share} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {!$count} { return 0.0 }
+    set position [expr {$share * ($count - 1)}]
+    set low [expr {int(floor($position))}]
+    set high [expr {min($low + 1, $count - 1)}]
+    set part [expr {$position - $low}]
+    return [expr {(1 - $part) * [lindex $sorted $low] + $part * [lindex $sorted $high]}]
+}
+
+proc deviation {values} {
+    if {[llength $values] < 2} { return 0.0 }
+    set average [mean $values]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + ($value - $average) ** 2}] }
+    return [expr {sqrt($sum / ([llength $values] - 1))}]
+}
+
 set rule [string repeat - 118]
 set report [open $output/correlation_split.rpt w]
 puts $report "Global-route estimate less extracted value, in ps, over the worst $endpoints setup"
 puts $report "endpoints of $final.odb timed with ${final}_SS.spef."
 puts $report "Estimate RC: flow/rc_fit.tcl[expr {[info exists ::env(RC_FILE)] ? " over $::env(RC_FILE)" : ""}]"
+
+# Endpoints by path class
+puts $report "\nSlack difference by path class: rotator and selector paths, local paths (half or"
+puts $report "more of the data stages on nets under $short_net um) and other paths; a positive"
+puts $report "difference is an optimistic estimate\n"
+puts $report [format "%-30s %7s %7s %8s %8s %8s %8s %8s" class count within mean std p5 p50 p95]
+puts $report $rule
+set class_titles {all "all" rotator "rotator and selector paths" local "local paths" other "other paths"}
+foreach {class title} $class_titles {
+    set values {}
+    set inside 0
+    dict for {endpoint kind} $path_class {
+        if {$class ne "all" && $class ne $kind} continue
+        set value [expr {[dict get $estimated $endpoint slack] - [dict get $extracted $endpoint slack]}]
+        lappend values $value
+        if {abs($value) <= $window} { incr inside }
+    }
+    puts $report [format "%-30s %7d %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $title [llength $values] $inside \
+        [mean $values] [deviation $values] [percentile $values 0.05] [percentile $values 0.5] [percentile $values 0.95]]
+    if {$class eq "all"} { set optimism [percentile $values 0.95] }
+}
 
 # Endpoints by path
 puts $report "\nSlack difference = capture - launch - cell - wire + check + path, where check"
@@ -585,7 +632,7 @@ close $report
 # An endpoint without a global-route path counts as a miss.
 set count [dict size $extracted]
 set share [expr {$count ? double($within) / $count : 0.0}]
-puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required%s" \
-    $within $count $window [expr {100.0 * $share}] [expr {100.0 * $required}] \
+puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required, 95th percentile %.1f ps%s" \
+    $within $count $window [expr {100.0 * $share}] [expr {100.0 * $required}] $optimism \
     [expr {[info exists ::env(RC_FILE)] ? ", estimate RC over $::env(RC_FILE)" : ""}]]
 if {$count < $endpoints || $share < $required} { exit 1 }
