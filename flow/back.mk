@@ -21,8 +21,7 @@ DROUTE     = $(BUILD_DIR)/route/5_2_route.odb
 FINAL      = $(BUILD_DIR)/final/$(DESIGN).odb
 GDS        = $(BUILD_DIR)/final/$(DESIGN).gds
 SPEFS      = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final/$(DESIGN)_$(corner).spef)
-ECO        = $(BUILD_DIR)/eco/$(DESIGN).odb
-ECO_GDS    = $(BUILD_DIR)/eco/$(DESIGN).gds
+ECO        = $(BUILD_DIR)/route/5_3_eco.odb
 REPORTS    = $(BUILD_DIR)/report
 
 # Runs a stage script (with optional variables) and shows the tail of its log
@@ -64,9 +63,15 @@ $(DROUTE): $(STAMPS)/droute.sha $(GROUTE)
 	$(call stage,flow/droute.tcl,$(BUILD_DIR)/route/droute.log)
 	@grep -E "^droute:" $(BUILD_DIR)/route/droute.log
 
+eco: $(ECO)
+$(eval $(call content_stamp,eco,droute,flow/eco.tcl))
+$(ECO): $(STAMPS)/eco.sha $(DROUTE)
+	$(call stage,flow/eco.tcl,$(BUILD_DIR)/route/eco.log)
+	@grep -E "^eco:" $(BUILD_DIR)/route/eco.log
+
 finish: $(FINAL)
-$(eval $(call content_stamp,finish,droute,flow/finish.tcl))
-$(FINAL) $(SPEFS) $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).v &: $(STAMPS)/finish.sha $(DROUTE)
+$(eval $(call content_stamp,finish,eco,flow/finish.tcl))
+$(FINAL) $(SPEFS) $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).v &: $(STAMPS)/finish.sha $(ECO)
 	$(call stage,flow/finish.tcl,$(BUILD_DIR)/final/finish.log)
 
 # Streams a DEF to GDS with the kit's cells. The fakeregfile has no layout,
@@ -88,15 +93,6 @@ gds: $(GDS)
 $(eval $(call content_stamp,gds,finish,flow/stream_gds.py))
 $(GDS): $(STAMPS)/gds.sha $(FINAL)
 	$(call stream,$(BUILD_DIR)/final/$(DESIGN).def,$@)
-
-eco: $(ECO_GDS)
-$(eval $(call content_stamp,eco,finish,flow/eco.tcl))
-$(ECO): $(STAMPS)/eco.sha $(FINAL)
-	$(call stage,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
-	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
-$(eval $(call content_stamp,eco_gds,eco,flow/stream_gds.py))
-$(ECO_GDS): $(STAMPS)/eco_gds.sha $(ECO)
-	$(call stream,$(BUILD_DIR)/eco/$(DESIGN).def,$@)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -321,5 +317,5 @@ worst_paths: $(FINAL)
 back_reports: clock_skew correlation stage_margins rc_fit
 
 clean_back:
-	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(BUILD_DIR)/eco \
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final \
 	       $(BUILD_DIR)/scan_shift $(BUILD_DIR)/scan_shift_cut $(VIEWS) $(CUT) $(REPORTS)

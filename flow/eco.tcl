@@ -4,26 +4,28 @@
 
 source flow/common.tcl
 
-set output $::build/eco
-file mkdir $output
-set final $::build/final/$::design
+set output $::build/route
+read_db $output/5_2_route.odb
+set block [ord::get_db_block]
 
-# Setup at the slow corner, hold at both, on the extracted parasitics
+# Setup at the slow corner, hold at both, on parasitics extracted here with
+# the kit's rules, as the finish stage extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::platform(kit) rcx_patterns.rules]
+write_spef $output/5_3_eco_input.spef
+
 define_corners slow fast
 foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liberty -corner slow $lib }
 foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
-read_db $final.odb
 set ::clock_tree_built 1
 read_constraints func
 setup_parasitics
 set_propagated_clock [all_clocks]
-read_spef -corner slow ${final}_SS.spef
-read_spef -corner fast ${final}_FF.spef
+read_spef -corner slow $output/5_3_eco_input.spef
+read_spef -corner fast $output/5_3_eco_input.spef
 
 # scan_en is left free in the flow, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
-
-set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -38,8 +40,6 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
-
-remove_fillers
 
 # A change of threshold voltage keeps the layout of every pin, so it needs no
 # new wire.
@@ -117,32 +117,25 @@ puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $output/congestion_eco.rpt
 
 # ------------------------------------------------------------------------------
-# Route, fill and supplies
+# Route
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal [join $::platform(signal_layers) -] \
-                   -clock  [join $::platform(clock_layers) -]
-detailed_route -output_drc $output/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-
-set handle [open $output/eco_drc.rpt r]
-set markers [regexp -all {violation type} [read $handle]]
-close $handle
-puts "eco: $markers router markers left"
-
-# Cells of each threshold voltage sit on their own implant, so every flavour
-# needs its own fillers.
-set fillers {}
-foreach flavour $::platform(flavours) {
-    set suffix [dict get {LVT L RVT R SLVT SL} $flavour]
-    foreach cell $::platform(fillers) {
-        lappend fillers [regsub {_[A-Z]+$} $cell _$suffix]
-    }
+# With nothing to mend, the routed database passes on unchanged.
+if {$touched > 0} {
+    set_routing_layers -signal [join $::platform(signal_layers) -] \
+                       -clock  [join $::platform(clock_layers) -]
+    detailed_route -output_drc $output/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    set handle [open $output/eco_drc.rpt r]
+    set markers [regexp -all {violation type} [read $handle]]
+    close $handle
+} else {
+    set markers 0
 }
-filler_placement $fillers
-global_connect
+puts "eco: $markers router markers left"
+check_antennas -report_file $output/antennas_eco.rpt
 check_placement -verbose
-
-write_db $output/$::design.odb
-write_def $output/$::design.def
-write_verilog $output/$::design.v
-if {$markers > 0} { error "eco: $markers router markers left" }
+if {$markers > 0} {
+    write_db $output/5_3_eco_failed.odb
+    error "eco: $markers router markers left"
+}
+write_db $output/5_3_eco.odb

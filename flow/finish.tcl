@@ -6,7 +6,7 @@ source flow/common.tcl
 
 set output $::build/final
 file mkdir $output
-read_db $::build/route/5_2_route.odb
+read_db $::build/route/5_3_eco.odb
 set final $output/$::design
 
 # ------------------------------------------------------------------------------
