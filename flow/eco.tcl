@@ -6,7 +6,6 @@ source flow/common.tcl
 
 set output $::build/route
 read_db $output/5_2_route.odb
-set block [ord::get_db_block]
 
 # Setup at the slow corner, hold at both, on parasitics extracted here with
 # the kit's rules, as the finish stage extracts them
@@ -31,111 +30,96 @@ unset_case_analysis [get_ports scan_en]
 # Settings
 # ------------------------------------------------------------------------------
 
-set setup_margin 0
-set hold_margin  5
+# Hold is mended by swapping cells on the short paths to a slower threshold
+# voltage. A swap keeps every pin's layout, so the routed wires stay as they
+# are, while new buffers would need detailed route again, which on this
+# database started with 788,485 violations (run F7e). A cell is swapped only
+# where its setup slack stays above setup_floor.
+set hold_margin 5
+set setup_floor 20
+set rounds      10
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
-# Edits
+# Threshold-voltage swaps
 # ------------------------------------------------------------------------------
 
-# A change of threshold voltage keeps the layout of every pin, so it needs no
-# new wire.
-proc footprint {master} {
-    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}
-}
+set db [ord::get_db]
 
-# Every net's pins and places before the edits, to find what changed
-proc net_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+proc slower_master {master} {
+    set name [$master getName]
+    foreach {from to} {_SL _L _L _R} {
+        if {[string match *$from $name]} {
+            return [$::db findMaster [string range $name 0 end-[string length $from]]$to]
+        }
     }
-    return [lsort $pins]
+    return NULL
 }
 
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_state $net]
+# Data-path cells of a hold path from its endpoint back to its launch, each
+# with its output pin
+proc path_cells {path} {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        lappend cells [list $inst [get_full_name $pin]]
+    }
+    return $cells
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc worst_setup {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {![llength $pin]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
 }
 
-global_route -start_incremental
+set swaps 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $paths]} break
 
-# Setup is mended by sizing and pin swaps only: rebuffering would need
-# Steiner trees from the guides, which a routed database does not give
-# (RSZ-0074).
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_buffering
-set delay_cells [lsearch -all -inline -glob $::platform(hold_buffers) HB*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
-
-# Unchanged cells are locked around legalization, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    # Path ends become invalid at the first swap, so their cells are read
+    # out first.
+    set records [lmap path $paths { path_cells $path }]
+    set swapped 0
+    set done [dict create]
+    foreach record $records {
+        foreach cell $record {
+            lassign $cell inst pin
+            if {[dict exists $done [$inst getName]]} break
+            set master [slower_master [$inst getMaster]]
+            if {$master eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[[[$inst findITerm [lindex [split $pin /] end]] getNet] getSigType] eq "CLOCK"} continue
+            if {[worst_setup $inst] < $setup_floor} continue
+            $inst swapMaster $master
+            dict set done [$inst getName] 1
+            incr swapped
+            break
+        }
+    }
+    incr swaps $swapped
+    puts "eco: round $round, [llength $records] hold paths under $hold_margin ps, $swapped cells swapped"
+    if {!$swapped} break
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr changed }
-}
-puts "eco: $changed cells added or resized"
+puts "eco: $swaps cells swapped to a slower threshold voltage"
 
-# Wires of every net whose pins changed or moved are destroyed, so that the
-# incremental route and the detailed router lay them again.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
-}
-puts "eco: $touched nets rerouted"
-
-global_route -end_incremental -congestion_report_file $output/congestion_eco.rpt
-
-# ------------------------------------------------------------------------------
-# Route
-# ------------------------------------------------------------------------------
-
-# With nothing to mend, the routed database passes on unchanged.
-if {$touched > 0} {
-    set_routing_layers -signal [join $::platform(signal_layers) -] \
-                       -clock  [join $::platform(clock_layers) -]
-    detailed_route -output_drc $output/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-    set handle [open $output/eco_drc.rpt r]
-    set markers [regexp -all {violation type} [read $handle]]
-    close $handle
-} else {
-    set markers 0
-}
-puts "eco: $markers router markers left"
-check_antennas -report_file $output/antennas_eco.rpt
+# After swapMaster, report_worst_slack kept stale values in this session
+# (-296.6 ps of setup where a new session read +32.4 ps), so the worst
+# paths are found again.
+set worst_hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 check_placement -verbose
-if {$markers > 0} {
-    write_db $output/5_3_eco_failed.odb
-    error "eco: $markers router markers left"
-}
 write_db $output/5_3_eco.odb
+if {$worst_hold < 0 || $worst_setup < 0} { error "eco: timing still missed after the swaps" }
