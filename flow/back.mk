@@ -64,8 +64,9 @@ $(DROUTE): $(STAMPS)/droute.sha $(GROUTE)
 	@grep -E "^droute:" $(BUILD_DIR)/route/droute.log
 
 eco: $(ECO)
-$(eval $(call content_stamp,eco,droute,flow/eco.tcl))
+$(eval $(call content_stamp,eco,droute,flow/extract.tcl flow/eco.tcl))
 $(ECO): $(STAMPS)/eco.sha $(DROUTE)
+	$(call stage,flow/extract.tcl,$(BUILD_DIR)/route/extract.log)
 	$(call stage,flow/eco.tcl,$(BUILD_DIR)/route/eco.log)
 	@grep -E "^eco:" $(BUILD_DIR)/route/eco.log
 

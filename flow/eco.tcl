@@ -5,23 +5,19 @@
 source flow/common.tcl
 
 set output $::build/route
-read_db $output/5_2_route.odb
 
-# Setup at the slow corner, hold at both, on parasitics extracted here with
-# the kit's rules, as the finish stage extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::platform(kit) rcx_patterns.rules]
-write_spef $output/5_3_eco_input.spef
-
+# Setup at the slow corner, hold at both, on the routed database's
+# parasitics from flow/extract.tcl
 define_corners slow fast
 foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liberty -corner slow $lib }
 foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
+read_db $output/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints func
 setup_parasitics
 set_propagated_clock [all_clocks]
-read_spef -corner slow $output/5_3_eco_input.spef
-read_spef -corner fast $output/5_3_eco_input.spef
+read_spef -corner slow $output/5_2_route.spef
+read_spef -corner fast $output/5_2_route.spef
 
 # scan_en is left free in the flow, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
