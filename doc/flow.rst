@@ -25,12 +25,12 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 ``flow/cts.tcl`` from the clock tree. Dates play no part, and the build
 folder's own path is left out, so a build folder can be moved.
 
-The figures in this document name the run that made them. Runs S1 to X6 have
-records in ``runs/`` (table in ``runs/index.rst``). Run F5a is the closing
-flow run and X5 its sign-off run. The release run F6 (sign-off run X6,
-commit 449a75a) rebuilt the flow from an empty build folder and gave the same
-final DEF and netlist, byte for byte, so its figures equal those of F5a and
-X5.
+The figures in this document name the run that made them. Runs S1 to X8 have
+records in ``runs/`` (table in ``runs/index.rst``). Release 1.0 is commit
+449a75a (runs F6 and X6), whose final DEF and netlist equal those of the
+closing run F5a byte for byte. Release 1.1 is commit cba42b5, built from an
+empty build folder as runs F8 and X8, with the fitted estimate, the
+global-route margins and the ECO stage of sections 4 and 5.
 
 2 ASAP7 set-up
 ==============
@@ -76,8 +76,8 @@ Don't use        ``DFFHQx4``, ``DFFLQx4``,          These flops have no scan twi
 Don't use        ``*x1p*``, ``*xp*``                These sizes are weak at SS and crowd the M1
                                                     pin access.
 Hold buffers     ``BUFx2``, ``HB1xp67`` to          The delay cells are released from the don't-use
-                 ``HB4xp67``                        list only around hold repair (tree, global
-                                                    route and ECO) and barred again after it.
+                 ``HB4xp67``                        list only around hold repair (tree and
+                                                    global route) and barred again after it.
 Clock cells      ``BUFx4``, ``BUFx8``, ``BUFx12f``, Strong buffers and clock inverters of LVT.
                  ``BUFx16f``, ``BUFx24``,
                  ``CKINVDCx5p33`` to ``CKINVDCx20``
@@ -143,24 +143,28 @@ Target         Script                           Checkpoint                      
                                                                                              legal placement after repair
 ``groute``     ``flow/groute.tcl``              ``route/5_1_groute.odb``                     no overflow, antenna report
 ``droute``     ``flow/droute.tcl``              ``route/5_2_route.odb``                      no router marker
+``eco``        ``flow/eco.tcl``                 ``route/5_3_eco.odb``                        setup and hold at or above zero on the
+                                                                                             extracted parasitics, legal placement
 ``finish``     ``flow/finish.tcl``              ``final/stripe_splitter.odb``, ``.def``,     legal placement with fill
                                                 ``.v``, SPEF at SS, TT and FF
 ``gds``        ``flow/stream_gds.py``           ``final/stripe_splitter.gds``
 ``views``      ``flow/views.tcl``               ``views/``: GDS, LEF, netlist, Liberty and
                                                 SPEF by corner, SDC by mode
-``eco``        ``flow/eco.tcl``                 ``eco/stripe_splitter.odb`` and ``.gds``
 ============== ================================ ============================================ ==========================================
 
 Placement times setup at SS with ideal clocks. The tree, global route and ECO
 stages time setup at SS and hold at SS and FF, with ``scan_en`` left free so
 that shift paths get hold repair too. Placement, the tree and global route
 each repair setup to a margin (section 5), and the tree and global route
-repair hold to 10 ps.
+repair hold to 10 ps. Global route repairs hold a second time after the hold
+buffers are legalized and routed again.
 
 The report targets are ``check_final`` (floorplan, chain and threshold-voltage
 targets on the final database), ``clock_skew``, ``correlation``,
-``stage_margins``, ``rc_fit``, ``scan_shift``, ``scan_enable``, ``grid_drop``,
-``bank_tracks``, ``pin_table`` and ``picture``. ``make signoff`` builds
+``stage_margins``, ``rc_fit``, ``estimate_fit`` with
+``correlation_estimate_fit``, ``hold_correlation``, ``guide_fidelity``,
+``scan_shift``, ``scan_enable``, ``grid_drop``, ``bank_tracks``,
+``pin_table`` and ``picture``. ``make signoff`` builds
 whatever is out of date to GDS and the views, and runs the sign-off command
 and the project's own scripts (``tests/signoff.sh``).
 
@@ -172,56 +176,72 @@ in run F4.
 4 Fitted RC
 ===========
 
-Placement, the tree and global route estimate wires with per-layer and via RC
-fitted to this block's extracted parasitics. ``flow/report/rc_fit.tcl`` (``make
-rc_fit``) extracts the final database with the kit's rules, measures each
-routed net's length on each layer and its cuts on each via layer, and fits
-capacitance and resistance per unit by least squares, over M2 to M7 and V1
-to V6. A layer or cut keeps the kit's value when it carries less than 0.05%
-of the block's wire or cuts, or when the standard error of its fit exceeds
-25% of the value. It writes ``build/report/rc_fit.tcl``, and the flow reads
-``flow/rc_fit.tcl``, which is a copy of that file taken from a chosen run.
+4.1 Global-route estimate
+-------------------------
 
-The fit now in ``flow/rc_fit.tcl`` comes from the final database of run F1
-(62,249 routed nets) and has a mean absolute error of 11.8% on net
-capacitance. Its values against the kit's are listed below.
+Global route estimates each net with per-layer and via RC fitted to the
+estimate's own layout of the nets. ``make estimate_fit`` routes the final
+netlist globally as the stage does and writes its estimate twice, once with
+a resistance per layer 1e8 apart and once with one per cut layer 1e3 apart.
+``flow/report/estimate_fit.py`` splits every resistor back into length by
+layer and cuts by cut layer, rebuilds each net's estimated and extracted RC
+trees with the pins' Liberty capacitance, and fits R and C of M2 to M7 and R
+of V1 to V6 to the stage delay of each load: the driver's resistance times
+the net's capacitance error plus the Elmore delay error. A value that ends
+on its bound (a quarter to four times the routed fit) is held at the routed
+fit. The script writes ``build/report/estimate_fit/rc_fit.tcl``, and the flow
+reads ``flow/rc_fit.tcl``, a copy of it taken from a chosen run.
 
-======= ================ ================ ================= =================
-Layer   Kit R (ohm/um)   Fit R (ohm/um)   Kit C (fF/um)     Fit C (fF/um)
-======= ================ ================ ================= =================
-M1      70.4             kit              about 0           kit
-M2      46.2             29.7             0.185             0.158
-M3      36.3             31.3             0.154             0.171
-M4      20.3             18.0             0.189             0.184
-M5      19.3             19.0             0.172             0.164
-M6      11.9             12.2             0.176             0.181
-M7      12.5             kit              0.147             kit
-======= ================ ================ ================= =================
+The fit in ``flow/rc_fit.tcl`` comes from the final database and SS
+extraction of release run F6 (run K3, "Runs R1, K1 to K3 and T1 to T4: the
+estimate's fit"). Its values are listed below.
 
-The vias are listed below in ohm per cut.
+======= ============== ============== ============== ==============
+Layer   Routed R       Estimate R     Routed C       Estimate C
+        (ohm/um)       (ohm/um)       (fF/um)        (fF/um)
+======= ============== ============== ============== ==============
+M2      29.7           61.3           0.164          0.138
+M3      31.3           41.6           0.167          0.156
+M4      18.0           18.1           0.187          0.194
+M5      19.0           12.8           0.162          0.157
+M6      11.9           17.2           0.179          0.178
+M7      12.5           12.5           0.164          0.085
+======= ============== ============== ============== ==============
+
+The cuts are listed below in ohm.
 
 ======= ========== ==========
-Via     Kit        Fit
+Via     Routed     Estimate
 ======= ========== ==========
-V1      17.2       17.5
-V2      17.2       17.8
-V3      17.2       17.7
-V4      11.8       12.4
-V5      11.8       14.4
-V6      8.2        kit
+V1      17.8       17.8
+V2      18.3       7.5
+V3      18.2       10.8
+V4      12.8       18.8
+V5      14.9       14.9
+V6      8.6        8.6
 ======= ========== ==========
 
-The fit also sets the default wire RC, 52.4 ohm/um and 0.168 fF/um for
-signals (kit 32.3 and 0.173). The tree and global route estimate clock wires
-with M5's values instead, because the trees run on M5 at about 19 ohm/um. M8
-and M9 carry no resistance in the kit, which stops the grid analysis, so
-``flow/common.tcl`` gives them the values of the extraction rules.
+The estimate's values are not those of the wire. M2 and M3 carry about
+twice and 1.3 times the routed resistance, which stands for the layer moves
+and extra V2 cuts that detailed route makes at the pins (run R1), and M2's
+lower capacitance for the stub from each pin to its gcell centre. The
+routed fit comes from ``make rc_fit``, which extracts the final database
+with the kit's rules and fits each layer to the routed wire by least
+squares. M8 and M9 carry no resistance in the kit, which stops the grid
+analysis, so ``flow/common.tcl`` gives them the values of the extraction
+rules.
 
-The same script on the final database of run F5a (61,482 routed nets) gave
-a mean error of 11.7% on net capacitance. Its layer values lie within 3.5% of
-the fit of run F1 and its cut values within 3.2%, and it also fits M7
-(12.5 ohm/um and 0.164 fF/um) and V6 (8.6 ohm). The fit was not taken again
-from run F3, F4 or F5a, so ``flow/rc_fit.tcl`` still holds the fit of run F1.
+4.2 Placement and the trees
+---------------------------
+
+Placement and the trees use a default wire RC from the settings: 52.4
+ohm/um and 0.168 fF/um for signals and 46.4 ohm/um and 0.152 fF/um for
+clocks at placement, both from the routed fit of run F1, and M5's routed
+values of F1 (19.0 ohm/um, 0.164 fF/um) for the trees, which run on M5. The
+routed fit of F6 differs by 2%, and with it global placement read -120.9 ps
+in place of -94.9 ps and placement ended 39 ps worse (trial T1), so these
+values stay. The virtual repair inside timing-driven global placement also
+reads the layer RC, so a new estimate fit changes the placement too.
 
 5 Stage margins
 ===============
@@ -243,12 +263,16 @@ Placement     10 ps, with the   none            Run F3 lost 20.8 ps on ``core_cl
                                                 50 ps), and the margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
-Global route  10 ps             10 ps           Setup gained 35.3 ps (F1), 2.6 ps (F3) and 10.7 ps
-                                                (F4), and lost 1.3 ps (F5a), from global route to
-                                                extraction. Sign-off run X1 read hold 5.3 ps below
-                                                the flow (+2.3 ps after global route, -3.0 ps at
-                                                FF).
-ECO           0 ps              5 ps            works on the extracted parasitics
+Global route  25 ps             10 ps           The estimate with the fitted RC against extraction
+                                                on the netlist of run F6 (run K3): the 95th
+                                                percentile of its setup optimism over the worst
+                                                1,000 endpoints is 24.9 ps, and the largest hold
+                                                optimism at the hold target 9.0 ps at FF. Hold is
+                                                repaired again after the hold buffers are
+                                                legalized.
+ECO           none              5 ps            works on the extracted parasitics and swaps cells
+                                                to a slower threshold voltage only, so that no
+                                                wire changes (run F7v)
 ============= ================= =============== ===================================================
 
 Ideal clocks at placement leave out the skew that the tree adds between launch
@@ -264,16 +288,16 @@ The losses measured in each full run are listed below, in ps at SS. A negative
 loss is a gain. Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
-========================= ======== ======== ======== ======== ===========
-Step and clock            F1       F3       F4       F5a      Margin now
-========================= ======== ======== ======== ======== ===========
-Placement to tree, core   7.7      20.8     -3.0     -3.0     10
-Placement to tree, in     63.3     51.6     2.7      -1.7     10
-Tree to route, core       18.4     -21.5    2.3      3.7      20
-Tree to route, in         2.5      4.2      2.9      9.0      20
-Route to final, core      -35.3    -2.6     -10.7    1.3      10
-Route to final, in        -9.9     -14.9    -13.4    -23.2    10
-========================= ======== ======== ======== ======== ===========
+========================= ======== ======== ======== ======== ======== ===========
+Step and clock            F1       F3       F4       F5a      F8       Margin now
+========================= ======== ======== ======== ======== ======== ===========
+Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     10
+Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      10
+Tree to route, core       18.4     -21.5    2.3      3.7      11.0     20
+Tree to route, in         2.5      4.2      2.9      9.0      4.0      20
+Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    25
+Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     25
+========================= ======== ======== ======== ======== ======== ===========
 
 In run F5a placement ended at +11.6 ps on ``core_clk`` and +363.4 ps on
 ``in_clk`` with the added uncertainty, the tree at +14.6 ps and +365.1 ps
@@ -282,7 +306,10 @@ by clock leaf), and global route at +10.9 ps and +356.1 ps with a worst
 hold slack of +9.9 ps. Its extracted slack at SS was +9.6 ps and +379.3 ps,
 from ``make correlation``. The stage-margin script found every loss of run
 F5a within its margin. It was not run on F4, whose losses above are the
-differences of the stage reports.
+differences of the stage reports. In run F8, with the fitted estimate,
+global route ended at +8.3 ps on ``core_clk``, short of its margin of 25 ps,
+and the final extraction read +32.4 ps, so the estimate's pessimism near the
+critical slack appears as a gain from global route to the final database.
 
 6 Correlation record
 ====================
@@ -291,56 +318,54 @@ The flow's estimates are compared with extraction and with sign-off in every
 full run. ``flow/report/correlation.tcl`` (``make correlation``) times the
 worst 1,000 setup endpoints of the routed netlist once with the extracted SS
 parasitics and once with global-route estimates, and requires 95% of them
-within 20 ps. The record is listed below.
+within 20 ps. ``make hold_correlation`` does the same for the worst 1,000
+hold endpoints at FF. The record is listed below.
 
-==================================== ============ ============ ============ ============
-Item                                 F1, X1       F3, X3       F4, X4       F5a, X5
-==================================== ============ ============ ============ ============
-RC used by the estimates             kit          fit of F1    fit of F1    fit of F1
-Endpoints within 20 ps               33.3%        47.5%        43.5%        53.2%
-Global-route WNS, ``core_clk``       -4.6 ps      +20.8 ps     +12.3 ps     +10.9 ps
-Extracted WNS, ``core_clk`` (flow)   +30.7 ps     +23.4 ps     +23.0 ps     +9.6 ps
-Sign-off setup WNS, SS               +30.7 ps     +25.3 ps     +24.7 ps     +11.1 ps
-Flow hold after global route         +2.3 ps      +6.9 ps      +9.8 ps      +9.9 ps
-Sign-off hold WNS, FF                -3.0 ps      +5.4 ps      -0.8 ps      +1.2 ps
-==================================== ============ ============ ============ ============
+==================================== ========== ========== ========== ========== ==========
+Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8
+==================================== ========== ========== ========== ========== ==========
+RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6
+Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%
+Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps
+Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps
+Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps
+Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps
+Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps
+==================================== ========== ========== ========== ========== ==========
 
-The figure of run F5a comes from the current form of the script, which
+The figures from run F5a on come from the current form of the script, which
 routes the final netlist globally and compares it with that netlist's
 extraction. The earlier figures come from its first form, which timed the
 global-route database against the final extraction.
 
-The fitted RC brought the worst slack of global route to within 3 ps of
-extraction in run F3, but not the bulk of the endpoints, where the estimate
-stays pessimistic on most short paths. In run F5a global route read 1.3 ps
-above extraction on the worst slack, and 53.2% of the endpoints were within
-20 ps, so the correlation target of 95% is still missed. The differences
-(estimate less extraction) of run X5 have a mean of -13.2 ps and a standard
-deviation of 18.3 ps over the 1,000 endpoints. A shift that removed the mean
-alone would bring at most 77.2% of them within 20 ps. Much of the spread
-comes from the estimate's wire model. Global route joins each pin to the
-centre of its 0.57 um gcell and routes between gcell centres, so the many
-short local nets carry more estimated wire than they are routed with, and a
-path's error grows with its number of such stages.
+With the routed fit of run F1 the estimate stayed pessimistic on most short
+paths: in run X5 (and X6) the differences had a mean of -13.2 ps and a
+standard deviation of 18.4 ps, and a shift that removed the mean alone would
+have brought at most 77.2% of the endpoints within 20 ps. Global route joins
+each pin to the centre of its 0.57 um gcell and routes between gcell
+centres, so the many short local nets carry more estimated wire than they
+are routed with, while the long nets of the rotator and selector are routed
+with more vias at their pins than the estimate gives (run R1).
 
-A fourth attempt fitted the layer capacitances to the estimate's own lengths
-(``make estimate_fit``, run K1 on the netlist of release run F6, "Run K1:
-layer capacitance fitted to the estimate"). Timed with that RC by ``make
-correlation_estimate_fit``, 74.4% of the endpoints were within 20 ps. The
-short nets then matched, but the estimate read 14.5 ps more slack than
-extraction on average and the rotator and selector paths stayed at 47%
-within, because their long nets are routed with more resistance than the
-estimate gives. That RC is not in the flow, since the global-route margin
-of 10 ps would not cover an optimistic estimate. A next block should start
-from ``make estimate_fit`` and widen the global-route setup margin to match. The flow's extracted
-slack and the sign-off command's agree within 2 ps in all four runs. Hold at
-sign-off read 5.3 ps below the flow in run F1 (+2.3 ps after global route,
--3.0 ps at FF in run X1), which set the global-route hold margin of 10 ps. In
-run F4 the worst hold at sign-off (-0.8 ps at FF, on one scan link) lay
-10.6 ps below the flow's worst after global route, so that margin fell 0.8 ps
-short. In run F5a, whose chains follow the clock leaves, the worst hold at
-sign-off was +1.2 ps at FF, 8.7 ps below the flow's +9.9 ps, so the margin of
-10 ps held.
+Three fits to the estimate's own geometry were compared on the netlist of
+release run F6 ("Runs R1, K1 to K3 and T1 to T4: the estimate's fit").
+Capacitance alone (K1) reached 74.4% and the joint fit of capacitance and
+Elmore delay (K2) 68.8%, but both read 60 to 70 ps optimistic at the 95th
+percentile. The stage-delay fit (K3) reached 67.1%, centred the rotator and
+selector paths and read no endpoint near the critical slack optimistic by
+more than 1.7 ps, so it is the flow's. On its own netlist, release run F8
+gave 57.8%with a mean of -15.0 ps and a standard deviation of 18.0 ps. Its
+local paths stay 22.2 ps pessimistic on average, since one value a layer
+cannot give both the short nets' stubs and the long nets their extracted
+capacitance, and the target of 95% is still missed. Hold correlates well:
+all of the worst 1,000 hold endpoints lie within 20 ps at FF.
+
+Hold at sign-off read 5.3 ps below the flow in run F1, which set the
+global-route hold margin of 10 ps, and the margin held in runs F5a and F6
+(+1.2 ps at FF). In run F7, the first with the fitted estimate, one path
+between two gated clock branches of the address unit read 11 ps below the
+estimate and missed hold at FF by 0.96 ps (run X7). The ECO stage now mends
+such misses on the extracted database by threshold-voltage swaps (run F7v).
 
 The records also hold the lessons of the partial runs. Run C1 put all eight
 bank write clocks on one leaf net, 312 ps late, so every bank clock pin now
@@ -379,6 +404,12 @@ Setting                          Value       Origin
 ``place(tree_skew,in_clk)``      50 ps
 ``place(max_wns_core)``,         -50 ps,     warning limits on placement slack
 ``place(max_wns_in)``            -62 ps
+``place(signal_rc)``,            52.4, 0.168 routed fit of run F1 (ohm/um, fF/um)
+``place(clock_rc)``              46.4, 0.152
+``cts(clock_rc)``                19.0, 0.164 M5 of the routed fit of run F1
+``groute(adjustments)``          M2 0.50 to  spare tracks for pin access, checked against
+                                 M7 0.15     the blocked tracks of run R1
+``groute(iterations)``           100         congestion iterations of global route
 ``power(bank_mw)``               3.0 mW      the specification's bank power
 ``power(input_activity)``        0.1         mean input activity of the grid estimate
 ================================ =========== ==============================================
@@ -387,8 +418,8 @@ Some scripts also hold block structure, found by query but written for this
 floorplan. These are the bank columns and their orientation and the pin edges
 in ``flow/floorplan.tcl``, the bank grid in ``flow/pdn.tcl``, the bank clock
 pins in ``flow/cts.tcl``, the chain count and the ``scan_en`` tree
-(8 columns by 16 regions) in ``flow/scan_stitch.tcl``, and the layer
-adjustments in ``flow/groute.tcl``.
+(8 columns by 16 regions) in ``flow/scan_stitch.tcl``, and the margins in
+``flow/cts.tcl`` and ``flow/groute.tcl``.
 
 8 Supply-grid estimate
 ======================
@@ -436,8 +467,9 @@ these steps.
    macros.
 2. Write the constraints by clock and interface, with the specification's
    port budgets, in every mode.
-3. Start from the kit's wire RC by emptying ``flow/rc_fit.tcl``, because the
-   fit in it was made on this block's wires.
+3. Start from the kit's wire RC by emptying ``flow/rc_fit.tcl`` and setting
+   the wire RC of the settings to the kit's values, because both were fitted
+   to this block.
 4. Size a first core from the estimated cell and macro area at the target
    utilization, replace the bank columns, pin edges and macro grid in
    ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and set the chain count in
@@ -445,8 +477,11 @@ these steps.
 5. Run ``make grid_drop`` on the first placement and adjust the straps until
    the estimate is well inside the limit.
 6. Run one full pass and ``make back_reports``. Derive the outline again from
-   its cell, tap and macro area, copy ``build/report/rc_fit.tcl`` to
-   ``flow/rc_fit.tcl``, and set each stage's margin and the placement
-   uncertainty terms from the stage-margin report.
+   its cell, tap and macro area, take the placement wire RC from
+   ``build/report/rc_fit.tcl``, run ``make estimate_fit`` and copy
+   ``build/report/estimate_fit/rc_fit.tcl`` to ``flow/rc_fit.tcl``. Set the
+   global-route margins from ``make correlation_estimate_fit`` and ``make
+   hold_correlation`` with that RC, and the other stages' margins and the
+   placement uncertainty terms from the stage-margin report.
 7. Run the second full pass and the sign-off command, and keep a record in
    ``runs/`` of every run that decided something.

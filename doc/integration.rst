@@ -9,31 +9,39 @@ Stripe splitter: integration notes
 1 Block
 =======
 
-The stripe splitter is delivered to the chip as one flat hard block in
-ASAP7. It holds the 12-lane data path of "Stripe splitter: specification",
-eight ``fakeregfile_128x64`` banks and full scan in 16 chains, and it runs on
-two asynchronous clocks, ``core_clk`` at 1.0 GHz and ``in_clk`` at 800 MHz.
-The figures in these notes come from the closing run, flow run F5a and its
-sign-off run X5, unless another run is named. Run X5 (``make signoff`` at
-commit 83482e9 on the database of F5a) ended in SIGNOFF PASS, with all 28 of
+The stripe splitter is delivered to the chip as one flat hard block in ASAP7.
+It holds the 12-lane data path of "Stripe splitter: specification", eight
+``fakeregfile_128x64`` banks and full scan in 16 chains, and it runs on two
+asynchronous clocks, ``core_clk`` at 1.0 GHz and ``in_clk`` at 800 MHz. The
+figures in these notes come from release 1.1, flow run F8 and its sign-off run
+X8, unless another run is named. Run X8 ended in SIGNOFF PASS, with all 28 of
 its applicable checks passed, among them setup and hold in both modes at SS,
-TT and FF, the bench and gate-level runs, equivalence, routing, the supply
-drop, DRC and LVS. The block is nevertheless not signed off, because the
-project's global-route correlation target is missed after four attempts. Of
-the project's own scripts that ``make signoff`` runs with the command, only
-this correlation of the flow's estimates with extraction missed its target
-(53.2% of the endpoints within 20 ps against 95%, run X5). It stands in
-``signoff/pending`` with its cause, the estimate giving short local nets
-several times their extracted wire capacitance. The sign-off run before, X4 on
-flow run F4, had missed hold at FF by 0.8 ps on one scan link, which led to
-the chain order of section 8.1.
+TT and FF, the bench and gate-level runs, equivalence, clocks, routing, the
+supply drop, DRC and LVS. The sign-off run X4 on flow run F4 had missed hold
+at FF by 0.8 ps on one scan link, which led to the chain order of
+section 8.1.
 
-Release 1.0 (commit 449a75a, tag ``v1.0``) was built by one ``make signoff``
-from a clean checkout with an empty build folder, as flow run F6 and sign-off
-run X6. Its final DEF and netlist equal those of F5a byte for byte, and X6
-gave the same figures as X5, so the figures of F5a and X5 in these notes hold
-for the release. The views below are built by ``make views`` from the final
-database into ``build/views``.
+Of the project's own scripts that ``make signoff`` runs with the command, only
+the correlation of the flow's estimates with extraction missed its target
+(57.8% of the endpoints within 20 ps against 95%, run F8), so the global-route
+correlation target stays open with the fitted estimate of this release. It
+stands in ``signoff/pending``. The estimate of run F8 reads the 632 local
+paths among those endpoints, which have half or more of their data stages on
+nets under 10 um, 22.2 ps pessimistic on average. The block is therefore not
+signed off.
+
+Release 1.1 is commit cba42b5. It was built by one ``make signoff`` from a
+clean checkout beside the locked limits into an empty build folder, as flow
+run F8 and sign-off run X8. A first candidate, commit e3d11e2 (flow run F7,
+sign-off run X7), missed hold at FF by 0.96 ps, which led to the ECO stage
+between detailed route and finish (section 5.2). The flow of release 1.1
+differs from that of release 1.0 from global route on, with a new estimate
+RC, new global-route margins and the ECO stage, but the placement differs as
+well, so every layout figure in these notes was taken again from F8 and X8.
+The outline, the pin positions and the supply straps are those of release
+1.0. Release 1.0 is commit 449a75a (flow run F6, sign-off run X6). The views
+below are built by ``make views`` from the final database into
+``build/views``.
 
 ===================================== ============================================
 View                                  File
@@ -47,9 +55,9 @@ Constraints by mode                   ``stripe_splitter_func.sdc``,
                                       ``stripe_splitter_scan_shift.sdc``
 ===================================== ============================================
 
-``make views_check`` reads the views back. For run F5a the abstract showed
+``make views_check`` reads the views back. For run F8 the abstract showed
 each pin on its planned edge, and the port timing of the Liberty views agreed
-with the block's own timing of its final netlist within 0.8 ps in all 1,452
+with the block's own timing of its final netlist within 0.7 ps in all 1,452
 figures, against a tolerance of 5 ps or 2%.
 
 The banks have a typical Liberty view only. Every figure below that rests on
@@ -63,17 +71,19 @@ The outline is a rectangle of 1.5:1 with the long side east-west. It was
 derived from the cells, taps and banks of run F1 at 52% utilization and has
 been fixed since run G2 ("Stripe splitter: specification", section 7.1). All
 positions in these notes are measured from the lower left corner of the die.
+The outline figures below were read from the final database of run F8, and
+the area, cell count and utilization are those of run X8.
 
 ============================ ==================================
 Item                         Value
 ============================ ==================================
 Die                          177.12 um by 118.80 um
-Die area (run X5)            21,041.9 um2
+Die area                     21,041.9 um2
 Core                         172.80 um by 114.48 um
 Core offset from the die     2.16 um on every side
 Row height, site width       0.27 um, 0.054 um
-Placed cells (run X5)        61,290, taps included
-Utilization (run X5)         51.7% (cells, taps and banks over the core)
+Placed cells                 61,109, taps included
+Utilization                  51.6% (cells, taps and banks over the core)
 ============================ ==================================
 
 The north edge carries no pin.
@@ -85,13 +95,13 @@ Signal pins are placed by the flow on three edges: the pixel stream,
 ``in_clk`` and ``in_rst_n`` on the west edge, the egress on the east edge, and
 the track port, ``core_clk``, ``core_rst_n`` and the scan ports on the south
 edge. West and east pins are on M4 and south pins on M5, at least two tracks
-apart and at least 5 um from a corner. In run F5a there are 135 pins on the
+apart and at least 5 um from a corner. In run F8 there are 135 pins on the
 west edge, 92 on the south edge and 66 on the east edge. The positions follow
 the cells that the pins serve, so they are read from the final database and
 not from the specification.
 
 The table below is generated by ``flow/report/pin_table.tcl`` (``make
-pin_table``) from the final database of run F5a and is copied here unchanged.
+pin_table``) from the final database of run F8 and is copied here unchanged.
 Positions are pin centres measured along the edge from the die origin, x on
 the south edge and y on the west and east edges. The second table gives the
 supply straps of the same database (section 6).
@@ -143,16 +153,17 @@ clocks are listed below.
 ============ ======= ========== ============== ============ ============ ============
 Clock        Edge    ``func``   ``scan_shift`` Insertion SS Insertion TT Insertion FF
 ============ ======= ========== ============== ============ ============ ============
-``core_clk`` south   1.000 ns   10.0 ns        350.0 ps     260.6 ps     210.4 ps
-``in_clk``   west    1.250 ns   10.0 ns        182.3 ps     132.1 ps     104.6 ps
+``core_clk`` south   1.000 ns   10.0 ns        347.1 ps     258.8 ps     209.2 ps
+``in_clk``   west    1.250 ns   10.0 ns        182.9 ps     132.4 ps     104.7 ps
 ============ ======= ========== ============== ============ ============ ============
 
 Insertion is the mean clock arrival at the registers after the edge at the
-clock port, with extracted parasitics, as run X5 measured it. The clock skew
-was 78.7 ps, and the worst clock pin slew was 33.0 ps at TT (run X4: 352.8 ps
-of insertion on ``core_clk`` at SS and 80.9 ps of skew). The arrival at the bank
-clock pins is an estimate, because the banks' clock pin load comes from their
-typical view.
+clock port, with extracted parasitics, as run X8 measured it. The clock skew
+was 85.7 ps, and the worst clock pin slew was 52.5 ps at TT against a limit
+of 60 ps (350.0 ps of insertion on ``core_clk`` at SS, 78.7 ps of skew and
+33.0 ps of slew in release 1.0, run X6). The arrival at the bank clock pins
+is an estimate, because the banks' clock pin load comes from their typical
+view.
 
 The two clocks are asynchronous, and every crossing inside the block goes
 through a two-flop synchronizer ("Stripe splitter: specification",
@@ -198,7 +209,7 @@ the first synchronizer stage applies to them.
 5.2 Results
 -----------
 
-Run X5 timed the block in both modes at SS, TT and FF with 5% OCV on cells
+Run X8 timed the block in both modes at SS, TT and FF with 5% OCV on cells
 and nets and 10% on the banks. The results are listed below. Where the worst
 path starts or ends at a bank, its figure rests on the banks' typical view and
 is an estimate.
@@ -206,23 +217,40 @@ is an estimate.
 =================================== ============ ============ ============
 Item                                SS           TT           FF
 =================================== ============ ============ ============
-Setup slack, ``func``               +11.1 ps     +221.1 ps    +298.6 ps
-Hold slack, ``func``                +21.5 ps     +10.3 ps     +1.2 ps
-Setup slack at outputs, ``func``    +211.5 ps    +280.9 ps    +313.5 ps
-Hold slack at outputs, ``func``     +88.7 ps     +57.6 ps     +39.0 ps
-Setup slack, ``scan_shift``         +804.9 ps    +870.9 ps    +907.3 ps
-Hold slack, ``scan_shift``          +21.5 ps     +10.3 ps     +1.2 ps
+Setup slack, ``func``               +15.5 ps     +210.1 ps    +289.3 ps
+Hold slack, ``func``                +12.6 ps     +11.5 ps     +5.0 ps
+Setup slack at outputs, ``func``    +200.5 ps    +286.4 ps    +324.2 ps
+Hold slack at outputs, ``func``     +86.2 ps     +55.8 ps     +35.8 ps
+Setup slack, ``scan_shift``         +814.9 ps    +874.6 ps    +908.6 ps
+Hold slack, ``scan_shift``          +12.6 ps     +11.5 ps     +5.0 ps
 =================================== ============ ============ ============
 
-The worst setup path at TT and FF starts at the ``trk_valid`` port. The
-worst hold path at TT and FF runs between the two stages of the fill
-pointer's synchronizer in the core domain, and at SS along a scan link. That
-synchronizer link has only +1.2 ps of hold at FF. Hold inside a block can
-read a few picoseconds worse in the chip's flat timing than in the block
-alone, so this link should be checked in the chip's flat timing. Port
-skew, the spread of clock arrival at the registers behind the ports, was
-46.6 ps on ``core_clk`` and 17.2 ps on ``in_clk`` at SS in run X5, against
-limits of 50 ps and 62.5 ps (47.7 ps on ``core_clk`` in run X4).
+The worst setup path at TT and FF starts at the ``trk_valid`` port. The worst
+hold path at FF is a scan link with +5.0 ps, from ``g_lane[0].u_lane.dose[0]``
+to the SI pin of ``u_rotator.bank_lanes[128]``. The worst hold path at TT is
+a scan link as well, and at SS it runs from the ``scan_in[15]`` port to the
+first flop of its chain. The fill pointer's synchronizer, the thinnest hold
+link of release 1.0 (+1.2 ps at FF in run X6), has +10.0 ps at FF in run X8.
+
+Run X7 of the first candidate missed hold at FF on two paths of the address
+generator, by 0.96 ps from ``u_address.g_accumulator[9].accumulator_y[15]`` to
+``u_address.g_lane_area[9].row[0]`` and by 0.66 ps from
+``u_address.g_accumulator[8].accumulator_y[12]`` to
+``u_address.g_lane_area[8].fraction_y[2]``. Each is one inverter between two
+registers whose clocks leave the tree through different clock gates. The ECO
+stage (``flow/eco.tcl``) mends such paths by swapping their cells to a slower
+threshold voltage, which keeps every pin and wire in place. On the routed
+database of run F7 it swapped 22 cells, and the flow's own timing of the
+worst hold at SS and FF went from -2.7 ps to +5.3 ps.
+
+Hold inside a block can read a few picoseconds worse in the chip's flat
+timing than in the block alone. The ten worst hold paths at FF, scan links
+and short paths of the rotator and the address generator, lie between
++5.0 ps and +7.1 ps and should be checked in the chip's flat timing.
+
+Port skew, the spread of clock arrival at the registers behind the ports, was
+43.5 ps on ``core_clk`` and 15.5 ps on ``in_clk`` at SS in run X8, against
+limits of 50 ps and 62.5 ps (46.6 ps on ``core_clk`` in release 1.0, run X6).
 
 6 Supply
 ========
@@ -246,11 +274,11 @@ Supply pins       M9      1.0 um       4.32 um      VDD and VSS alternate, 2.16 
 Bank straps       M8      0.544 um     10.8 um      over the banks only
 Bank straps       M5      0.408 um     2.16 um      over the banks, three or four
                                                     of each net on each bank
-                                                    (run F5a)
+                                                    (run F8)
 Follow-pins       M1, M2  0.018 um     0.54 um      on every row
 ================= ======= ============ ============ =================================
 
-The generated strap table of section 3 gives the straps of run F5a as drawn:
+The generated strap table of section 3 gives the straps of run F8 as drawn:
 40 straps of each net, with a VSS strap first at x = 3.76 um and VDD
 2.16 um east of each VSS strap.
 
@@ -266,9 +294,9 @@ are estimates, since the bank power comes from the stated 3 mW and not from a
 characterized view.
 
 ============ ===================================== ================================
-Rail         Run X5                                Run X3
+Rail         Run X8                                Run X3
 ============ ===================================== ================================
-VDD          1.015% (7.10 mV) at a ``core_clk``    3.17% (22.2 mV) at bank 5,
+VDD          1.21% (8.45 mV) at a ``core_clk``     3.17% (22.2 mV) at bank 5,
              tree buffer, passed                   failed
 VSS          1.02% (7.13 mV) at bank 2, passed     2.81% (19.7 mV) at bank 2,
                                                    failed
@@ -283,7 +311,7 @@ M5 straps at 4.32 um. The grid of section 6.1 was made denser for run F4.
 The block uses M1 to M7 over its whole outline, M8 over the banks and M9 for
 its supply straps. The chip must not route or place anything inside the outline
 on M1 to M8, and on M9 it may only join the supply straps. The LEF abstract
-of run F5a blocks M1 to M8 over the whole die and shows M9 as the strap pins
+of run F8 blocks M1 to M8 over the whole die and shows M9 as the strap pins
 alone. The use of each layer is listed below.
 
 =========== ============================================== ==========================
@@ -313,7 +341,7 @@ standard-cell row is placed. This concerns the block's own placement only.
 The block has 16 scan chains, stitched by location after placement
 (``flow/scan_stitch.tcl``). Each chain holds the flops of one clock domain
 only, so it shifts on that clock, and chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. In run F5a the 5,444 scan flops are shared out as listed
+``scan_out[n]``. In run F8 the 5,444 scan flops are shared out as listed
 below, from ``build/cts/scan_chains.tsv``.
 
 ============ ============ ==========================================
@@ -333,13 +361,14 @@ flops of one clock leaf follow each other, and writes the final order. On a
 link between two leaves the skew between them comes off the hold slack. Run
 X4, whose chains were still in placement order, missed hold at FF by 0.8 ps
 on one such link (``u_packer.horizontal_last`` to the SI pin of
-``u_rotator.area_lanes[128]``). In run F5a the new order cut the links between
-different clock leaves from 3,351 to 1,014, and hold passed at every corner
-in run X5.
+``u_rotator.area_lanes[128]``). In run F8 the new order cut the links between
+different clock leaves from 3,390 to 990. Hold passed on every scan link at
+every corner in run X8, with +5.0 ps on the thinnest at FF, which is also the
+worst hold path of the block at that corner (section 5.2).
 
 The scan shift simulation (``tests/scan_shift/scan_shift.py``, ``make
 scan_shift``) shifts patterns through all 16 chains of the final netlist and
-checks every flop. On run F5a it passed with 405 shifts, no error at a port and
+checks every flop. On run F8 it passed with 405 shifts, no error at a port and
 no error or unknown value at any of the 5,444 flops.
 
 8.2 Scan enable
@@ -347,7 +376,7 @@ no error or unknown value at any of the 5,444 flops.
 
 ``scan_en`` is not timed by either sign-off mode, because both hold it by case
 analysis. It reaches its 5,490 enable pins (scan flops and clock gates, run
-F5a) through a planned tree: a port buffer (``BUFx4``), a trunk buffer
+F8) through a planned tree: a port buffer (``BUFx4``), a trunk buffer
 (``BUFx12f``), eight column buffers (``BUFx12f``) and 128 region buffers
 (``BUFx8``) of about 43 pins each. ``flow/report/scan_enable.tcl`` (``make
 scan_enable``) times the tree at SS with ``scan_en`` switching between 0 ps and
@@ -356,10 +385,10 @@ budgets count, at the 100 MHz shift clock. Each enable pin must settle before
 the next edge (setup) and must not change before the clock of the same edge
 has reached its flop (hold).
 
-On the final database of run F5a it gave a setup slack of +8,812.0 ps, a hold
-slack of +101.4 ps and a worst pin slew of 149.0 ps. The tester may change
+On the final database of run F8 it gave a setup slack of +8,795.5 ps, a hold
+slack of +105.9 ps and a worst pin slew of 141.4 ps. The tester may change
 ``scan_en`` at any time from 0 ps to 500 ps after the mean clock arrival of a
-shift edge, which is 350.0 ps after the edge at the port at SS (section 4).
+shift edge, which is 347.1 ps after the edge at the port at SS (section 4).
 
 8.3 Scan ports
 --------------
@@ -433,7 +462,7 @@ Serializer     Egress has no back-pressure. Each word with ``egr_valid`` high
 11 Power
 ========
 
-Run X5 measured the power of the final netlist with its parasitics at TT, in
+Run X8 measured the power of the final netlist with its parasitics at TT, in
 mode ``func``, at the activity of the bench's sustained workload
 (``test=workload``, back-to-back tracks over four passes). The figures are
 listed below. They are estimates, since the banks' power comes from their
@@ -441,14 +470,14 @@ typical view, and the activity comes from a simulation without cell delays,
 which leaves glitch power out.
 
 ==================== ============
-Group                Power (X5)
+Group                Power (X8)
 ==================== ============
 Banks                63.8 mW
 Clock tree           7.1 mW
 Registers            6.0 mW
-Logic                6.2 mW
+Logic                6.1 mW
 Total                83.0 mW
 Leakage, included    1.2 mW
 ==================== ============
 
-Run X4 measured 83.0 mW in the same way.
+Release 1.0 (run X6) measured 83.0 mW in the same way.

@@ -242,10 +242,22 @@ to the tree. Placement therefore times each clock with its measured loss added
 to the setup uncertainty (20 ps on ``core_clk``, 50 ps on ``in_clk``), and
 repairs to a margin of 10 ps, which covers the spread of that loss from run to
 run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
-the first full pass (run F1), and global route repairs to 10 ps, since the
-largest loss from global route to the final extraction was 1.3 ps (run F5a). A
-stage meets its margin when its loss to the next stage is no larger than the
-margin.
+the first full pass (run F1). A stage meets its margin when its loss to the
+next stage is no larger than the margin.
+
+Global route repairs to margins taken from its estimate's error. The
+estimate with the fitted RC was compared with extraction on the final
+netlist of run F6 (run K3). Setup repairs to the 95th percentile of the
+estimate's optimism over the worst 1,000 setup endpoints, 24.9 ps, so 25 ps.
+Hold repairs to the largest optimism among the endpoints that hold repair
+leaves at its target, 9.0 ps at FF over 858 endpoints, so 10 ps. Near the
+critical slack the estimate is pessimistic (no endpoint with an estimated
+slack under 50 ps reads more than 1.7 ps above extraction), so the setup
+margin also covers what detailed route and fill change. The hold margin
+covers less on another netlist: on that of run F7 the largest hold optimism
+was 15.9 ps, and two endpoints missed hold at FF by up to 0.96 ps (run X7).
+The ECO stage therefore repairs hold to 5 ps on the extracted parasitics of
+the routed database, by threshold-voltage swaps that change no wire.
 
 5 Crossings
 ===========

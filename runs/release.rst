@@ -9,7 +9,7 @@ Runs F6, X6 and X6r: release 1.0
 1 Run
 =====
 
-Release 1.0 is commit 449a75a, tagged ``v1.0``. Its flow stages, constraints
+Release 1.0 is commit 449a75a. Its flow stages, constraints
 and RTL are those of run F5a (commit 2443ff5), and the commits between them
 changed only the hand-off views, the report scripts, ``make`` targets and
 documents.

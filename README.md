@@ -12,63 +12,79 @@ bilinear interpolation, sending 4-bit gray levels to the blanking-plate
 serializer. It is hardened flat in ASAP7 by the project's own Yosys and
 OpenROAD flow, with full scan in 16 chains and two clock trees.
 
-The picture shows the final database of release run F6, drawn by `make
+The picture shows the final database of release run F8, drawn by `make
 picture`: banks in black, RVT cells in blue, LVT in orange, SLVT in red, clock
 cells in green and hold delay cells in violet.
 
-![Layout of run F6](doc/layout.png)
+![Layout of run F8](doc/layout.png)
 
 ## Status
 
-Release 1.0 is commit 449a75a, tagged `v1.0`. One `make signoff` from a clean
-checkout of it with an empty `build/` (flow run F6, sign-off run X6) built the
-block from the RTL to GDS and the hand-off views, and the sign-off command
-gave SIGNOFF PASS in both modes at SS, TT and FF. The block is nevertheless
-**not signed off**, because the project's global-route correlation target is
-missed (53.2% against 95%, run X6). Three different attempts before the
-release and a fourth on its netlist (run K1) have missed it, and it stands in
-`signoff/pending` with its figure and cause. It was the only failing step of
-the 18 in the release run. The closed and open items are listed below.
+Release 1.1 is commit cba42b5. One `make signoff` from a clean checkout of it
+with an empty `build/`, beside the locked limits (flow run F8, sign-off run
+X8), built the block from the RTL to GDS and the hand-off views, and the
+sign-off command gave SIGNOFF PASS with 28 checks, the lock included, in both
+modes at SS, TT and FF. The block is nevertheless **not signed off**, because
+the project's global-route correlation target is missed (57.8% against 95%,
+run X8). The flow's estimate now uses RC fitted to its own geometry (run K3),
+which took the figure on the netlist of release 1.0 from 53.2% to 67.1%, and
+the target stands in `signoff/pending` with its best figure and cause.
+Nineteen of the 20 steps of the release run passed. The closed and open items
+are listed below.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off command, all checks | closed | SIGNOFF PASS, 27 passed (lock not applicable in the clean checkout) | X6 |
-| Sign-off command, release bars | closed | SIGNOFF PASS, 29 passed | X6r |
-| Static IR drop | closed | 1.02% (3.17% in X3) | X6 |
-| Hold at FF | closed | +1.2 ps (-3.0 ps in X1, -0.8 ps in X4) | X6 |
-| Steps of `make signoff` | open | 17 of 18 passed, the correlation failed | X6 |
-| Correlation, worst 1,000 endpoints | open | 53.2% against 95%, because the estimate gives short local nets several times their extracted wire capacitance and its differences from extraction spread with a standard deviation of 18.3 ps. A capacitance fit to the estimate's own lengths reached 74.4% on the same netlist but reads optimistic, so it is not in the flow | X6, K1 |
+| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X8 |
+| Static IR drop | closed | 1.21% (1.02% in X6) | X8 |
+| Hold at FF | closed | +5.0 ps (-0.96 ps in X7 before the ECO stage) | X8 |
+| Steps of `make signoff` | open | 19 of 20 passed, the correlation failed | X8 |
+| Correlation, worst 1,000 endpoints | open | 57.8% against 95%. The local paths read 22.2 ps pessimistic on average, because one value a layer cannot give both the short nets, whose estimate joins each pin to its gcell centre, and the long nets their extracted capacitance. A fit of capacitance alone reached 74.4% on F6's netlist but reads 61.8 ps optimistic at the 95th percentile, so it is not in the flow | X8, K1, K3 |
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-the release run. Its layout equals that of run F5a, so the figures of X6 are
-those of X5.
+the release run.
 
 | Target | Limit | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X6 | 449a75a |
-| Track latency | at most 15 cycles | 12 | X6 | 449a75a |
-| Row of 4,096 beams | at most 342 cycles | 342 | X6 | 449a75a |
-| Line and branch coverage | 90% | 100%, 100% | X6 | 449a75a |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X6 | 449a75a |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +11.1 ps | X6 | 449a75a |
-| Hold, both modes, SS and FF | 0 ps | +21.5 ps (SS), +1.2 ps (FF) | X6 | 449a75a |
-| Clock pin slew at TT | at most 60 ps | 33.0 ps | X6 | 449a75a |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X6 | 449a75a |
-| Static IR drop | at most 2.5% | 1.02% (7.1 mV) | X6 | 449a75a |
-| Die area | at most 21,100 um2 | 21,042 um2 | X6 | 449a75a |
-| Utilization (cells, taps, banks) | 52% | 51.7% | X6 | 449a75a |
-| SLVT share | at most 32% | 23.1% | X6 | 449a75a |
-| Scan | 16 chains, one domain each | 16 chains of 340 or 341, shift passes | X6 | 449a75a |
-| Four-state reset run | no unknown control output | pass | X6 | 449a75a |
-| Stage margins | each loss within its stage's margin | pass | X6 | 449a75a |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 53.2% (open) | X6 | 449a75a |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X8 | cba42b5 |
+| Track latency | at most 15 cycles | 12 | X8 | cba42b5 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X8 | cba42b5 |
+| Line and branch coverage | 90% | 100%, 100% | X8 | cba42b5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X8 | cba42b5 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +15.5 ps | X8 | cba42b5 |
+| Hold, both modes, SS and FF | 0 ps | +12.6 ps (SS), +5.0 ps (FF) | X8 | cba42b5 |
+| Clock pin slew at TT | at most 60 ps | 52.5 ps | X8 | cba42b5 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X8 | cba42b5 |
+| Static IR drop | at most 2.5% | 1.21% (8.5 mV) | X8 | cba42b5 |
+| Die area | at most 21,100 um2 | 21,042 um2 | X8 | cba42b5 |
+| Utilization (cells, taps, banks) | 52% | 51.6% | X8 | cba42b5 |
+| SLVT share | at most 32% | 23.1% | X8 | cba42b5 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | X8 | cba42b5 |
+| Four-state reset run | no unknown control output | pass | X8 | cba42b5 |
+| Stage margins | each loss within its stage's margin | pass | X8 | cba42b5 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 57.8% (open) | X8 | cba42b5 |
 
-Power at the workload's activity is 83.0 mW (run X6). Power, the drop and
+Power at the workload's activity is 83.0 mW (run X8). Power, the drop and
 the figures on the banks rest on their typical-only view and are estimates.
-In run X6 the DRC deck's 24,940 markers lie in 15 rules that stock blocks
-break too.
+In run X8 the DRC deck's 24,956 markers lie in 16 rules that stock blocks break too.
+
+The release is compared with release 1.0 below.
+
+| Item | 1.0 (X6) | 1.1 (X8) |
+| --- | --- | --- |
+| Sign-off command | SIGNOFF PASS, 27 (lock not applicable) | SIGNOFF PASS, 28 |
+| Setup at SS, TT, FF | +11.1, +221.1, +298.6 ps | +15.5, +210.1, +289.3 ps |
+| Hold at SS, TT, FF | +21.5, +10.3, +1.2 ps | +12.6, +11.5, +5.0 ps |
+| Placed cells, cell area | 61,290, 7,891.0 um2 | 61,109, 7,865.8 um2 |
+| SLVT share | 23.1% | 23.1% |
+| Power | 83.0 mW | 83.0 mW |
+| DRC beyond stock rules | 0 | 0 |
+| Static IR drop | 1.02% | 1.21% |
+| Correlation, all | 53.2% (mean -13.2 ps) | 57.8% (mean -15.0 ps) |
+| Correlation, rotator and selector paths | 181 of 379 (-5.5 ps) | 261 of 363 (-2.3 ps) |
+| Correlation, local paths | 333 of 600 (-18.7 ps) | 316 of 632 (-22.2 ps) |
+| Correlation, other paths | 18 of 21 (+3.6 ps) | 1 of 5 (-23.7 ps) |
 
 ## Layout of the repository
 
@@ -106,44 +122,57 @@ lock,design,bench,coverage,mutants` beside the flow, takes the flow through
 placement with its stage checks and the floorplan and scan target check,
 and runs `signoff run --early` on the placed database.
 
-`make place`, `make cts`, `make groute`, `make droute`, `make finish`, `make
-gds` and `make views` run the flow to each stage. A stage runs again only
+`make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make
+finish`, `make gds` and `make views` run the flow to each stage. A stage runs again only
 when the content of its scripts, settings, constraints or the stage before
 it changes. `make grid_drop` estimates the supply drop on the placed design.
-`make estimate_fit` fits the layer capacitance to the global-route estimate,
-and `make correlation_estimate_fit` times the correlation with that fit,
-without changing the flow.
+`make estimate_fit` fits the per-layer and via RC of the global-route
+estimate to the final database's extraction, `make correlation_estimate_fit`
+times the correlation with that fit, and `make hold_correlation` and `make
+guide_fidelity` report the hold correlation and how closely detailed route
+keeps to its guides, none of them changing the flow.
 `make signoff` builds to GDS whatever is out of date (from an empty `build/`
 it builds everything), builds and reads back the hand-off views, runs the
 sign-off command in both modes and at SS, TT and FF, and then the project's
-own scripts: the scan shift simulation, the scan enable timing and
-the four-state simulation, each with its seen-to-fail copy, the equivalence
-proof of mutant 103, the floorplan, scan chain and SLVT targets on the final
-database, clock skew, the global-route correlation, the stage margins, the
-RC fit and the worst paths. `build/` is the output folder. In the release
-run, `make signoff` took 78 minutes from an empty `build/` on 15 cores, 52 of
-them from synthesis to GDS on 8 threads, and detailed routing peaked at
-24.1 GB (run F6).
+own scripts: the scan shift simulation, the scan enable timing and the
+four-state simulation, each with its seen-to-fail copy, the equivalence proof
+of mutant 103, the floorplan, scan chain and SLVT targets on the final
+database, clock skew, the global-route setup and hold correlations, the guide
+report, the stage margins, the RC fit and the worst paths. `build/` is the
+output folder. In the release run, `make signoff` took 93 minutes from an
+empty `build/` on 15 cores, with the flow on 8 threads and other runs sharing
+the machine for part of the time, and detailed routing peaked at 24.2 GB (run
+F8).
+
+## Release 1.1
+
+Release 1.1 is commit cba42b5. Its figures come from one `make signoff` on a
+clean checkout of that commit into an empty `build/`, beside the locked
+limits (flow run F8, sign-off run X8). The record is in runs/release_1_1.rst,
+and the estimate's fit and the runs that led to it are in
+runs/estimate_fit.rst. The RTL is that of commit 1832f7c. The flow changed
+from global route on: RC of the global-route estimate fitted to the
+estimate's own geometry (run K3 on the netlist of release 1.0), global-route
+margins of 25 ps setup and 10 ps hold taken from that estimate's errors
+("Stripe splitter: specification", section 4.3), a second hold repair after legalization,
+and an ECO stage that mends hold on the extracted database by
+threshold-voltage swaps. A first build of the candidate (commit e3d11e2,
+runs F7 and X7) missed hold at FF by 0.96 ps on one path, which set the ECO
+stage.
+
+`make views` writes the hand-off views into `build/views`: GDS, the LEF
+abstract, the final netlist, Liberty and SPEF at SS, TT and FF, and the SDC
+of each mode. They are built, not committed, and read back in `make
+signoff`. The chip team's datasheet is doc/integration.rst, and the flow's
+hand-over for the next block is doc/flow.rst.
+
+What stays open in 1.1 is the global-route correlation (57.8% against 95%, run
+X8), listed in `signoff/pending` with its cause. The notes on the hold margin,
+the clock slew at TT (52.5 ps against 60 ps) and the other known weaknesses
+are in the release record.
 
 ## Release 1.0
 
-Release 1.0 is commit 449a75a, tagged `v1.0`. Its figures come from one
-`make signoff` on a clean checkout of that commit into an empty `build/`
-(flow run F6, sign-off run X6), and from `signoff run
-signoff/stripe_splitter.toml --release` on the same build in a checkout
-beside the locked limits (run X6r). The record is in runs/release.rst.
-
-The release run rebuilt every stage. Its final DEF and netlist are the same,
-byte for byte, as those of run F5a, and its parasitics differ only in the
-date line, so the flow repeats exactly at its pinned thread count.
-`make views` writes the hand-off views into `build/views`: GDS, the LEF
-abstract, the final netlist, Liberty and SPEF at SS, TT and FF, and the SDC
-of each mode. They are built, not committed, and read back in `make signoff`
-(all 1,452 port figures of the models within tolerance in run X6). The chip
-team's datasheet is doc/integration.rst, and the flow's hand-over for the next
-block is doc/flow.rst.
-
-What stays open in 1.0 is the global-route correlation (53.2% against 95%,
-run X6), listed in `signoff/pending` with its cause. The notes on the hold
-margin at FF (+1.2 ps) and the other known weaknesses are in the release
-record.
+Release 1.0 is commit 449a75a (runs F6, X6 and X6r, record in
+runs/release.rst). It passed the sign-off command with the global-route
+correlation open at 53.2%.
