@@ -257,6 +257,29 @@ correlation_estimate_fit: $(FINAL) $(SPEFS)
 	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(FIT_DIR)/correlation/correlation.log 2>&1; \
 	    status=$$?; grep -E "^correlation:" $(FIT_DIR)/correlation/correlation.log; exit $$status
 
+# The ECO stage's reading of setup against the final extraction's, endpoint by
+# endpoint (the ECO's setup floor rests on their agreement): fails where the
+# ECO reads an endpoint more than ECO_AGREE ps better than the final database.
+# The cut copy lowers the final reading of the worst endpoint by 5 ps and must
+# fail.
+.PHONY: eco_floor eco_floor_cut
+ECO_AGREE = 1.0
+ECO_FLOOR_COMPARE = awk -F'\t' -v agree=$(ECO_AGREE) 'NR == FNR { eco[$$1] = $$2; next } \
+	    ($$1 in eco) { joined++; loss = eco[$$1] - $$2; if (loss > worst) { worst = loss; at = $$1 }; if (loss > agree) bad++ } \
+	    END { if (joined < 1000) { print "eco_floor: only " joined " endpoints joined"; exit 1 }; \
+	          printf "eco_floor: %d endpoints, largest ECO optimism %.2f ps%s, %d over %.1f ps\n", joined, worst, (at == "" ? "" : " at " at), bad, agree; \
+	          exit (bad > 0) }'
+
+eco_floor: $(ECO) $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(foreach stage,eco final,STAGE=$(stage) $(RUN) $(OPENROAD) -exit -no_init flow/report/eco_floor.tcl > $(REPORTS)/eco_floor_$(stage).log 2>&1 || { tail -5 $(REPORTS)/eco_floor_$(stage).log; exit 1; };)
+	$(ECO_FLOOR_COMPARE) $(REPORTS)/eco_floor_eco.tsv $(REPORTS)/eco_floor_final.tsv > $(REPORTS)/eco_floor.rpt; \
+	    status=$$?; cat $(REPORTS)/eco_floor.rpt; exit $$status
+
+eco_floor_cut: eco_floor
+	awk -F'\t' -v OFS='\t' 'NR == 1 { $$2 = $$2 - 5 } { print }' $(REPORTS)/eco_floor_final.tsv > $(REPORTS)/eco_floor_final_cut.tsv
+	! $(ECO_FLOOR_COMPARE) $(REPORTS)/eco_floor_eco.tsv $(REPORTS)/eco_floor_final_cut.tsv
+
 # Hold slack of the worst 1,000 endpoints at FF, estimate against extraction
 hold_correlation: $(FINAL) $(SPEFS)
 	@mkdir -p $(REPORTS)

@@ -30,9 +30,13 @@ unset_case_analysis [get_ports scan_en]
 # voltage. A swap keeps every pin's layout, so the routed wires stay as they
 # are, while new buffers would need detailed route again, which on this
 # database started with 788,485 violations (run F7e). A cell is swapped only
-# where its setup slack stays above setup_floor.
+# where its setup slack, read before the swap, is at least setup_floor. The
+# ECO's reading equals the final extraction's at every one of the worst 2,116
+# setup endpoints of run F10 (run Q3, make eco_floor), so the floor covers
+# what one swap costs the paths through the cell: up to 36.6 ps at SS (a
+# launching SDFHx1 from L to R, the largest of F10's 16 swaps).
 set hold_margin 5
-set setup_floor 20
+set setup_floor 40
 set rounds      10
 
 report_worst_slack -max -digits 1

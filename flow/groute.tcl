@@ -26,8 +26,11 @@ unset_case_analysis [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 # Margins cover the estimate's optimism against extraction, measured on the
-# final netlist of run F6 (specification, stage margins).
-set setup_margin 25
+# final netlist of run F10 against the extraction that sign-off times (run
+# Q2; specification, stage margins): setup to the 95th percentile of the
+# optimism over the worst 1,000 endpoints, 28.2 ps; hold to the largest
+# optimism among the 882 endpoints left at the hold target, 8.5 ps.
+set setup_margin 30
 set hold_margin  10
 
 # ------------------------------------------------------------------------------

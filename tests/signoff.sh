@@ -58,6 +58,8 @@ step kit_rc_cut      make kit_rc_cut
 step clock_skew      make clock_skew
 step correlation     make correlation
 step hold_corr       make hold_correlation
+step eco_floor       make eco_floor
+step eco_floor_cut   make eco_floor_cut
 step guides          make guide_fidelity
 step stage_margins   make stage_margins
 step rc_fit          make rc_fit

@@ -512,6 +512,48 @@ foreach {term title} [subst $titles] {
     puts $report [format "%-30s %7d %7d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $title $count $inside {*}$means]
 }
 
+# Spread of each term by path class: the standard deviation of each term, and
+# each term's share of the variance of the slack difference, its covariance
+# with the difference over the difference's variance (the shares sum to 1)
+proc covariance {first second} {
+    if {[llength $first] < 2} { return 0.0 }
+    set first_mean [mean $first]
+    set second_mean [mean $second]
+    set sum 0.0
+    foreach a $first b $second { set sum [expr {$sum + ($a - $first_mean) * ($b - $second_mean)}] }
+    return [expr {$sum / ([llength $first] - 1)}]
+}
+puts $report "\nSpread of the terms by path class: standard deviation of the slack difference and"
+puts $report "of each term (std), and each term's share of the difference's variance (share,"
+puts $report "its covariance with the difference over that variance; the shares sum to 1)\n"
+puts $report [format "%-30s %7s %6s %8s %8s %8s %8s %8s %8s %8s" \
+    class count row slack clock short moved plain check path]
+puts $report $rule
+foreach {class title} $class_titles {
+    array unset columns
+    set count 0
+    dict for {endpoint terms} $endpoint_terms {
+        if {$class ne "all" && $class ne [dict get $path_class $endpoint]} continue
+        incr count
+        foreach name $term_names value $terms { lappend columns($name) $value }
+        lappend columns(slack) [tcl::mathop::+ 0.0 {*}$terms]
+    }
+    if {$count < 2} {
+        puts $report [format "%-30s %7d %6s" $title $count "-"]
+        continue
+    }
+    set spread [list [deviation $columns(slack)]]
+    set variance [expr {[lindex $spread 0] ** 2}]
+    set share [list [expr {$variance > 0 ? 1.0 : 0.0}]]
+    foreach name $term_names {
+        lappend spread [deviation $columns($name)]
+        lappend share [expr {$variance > 0 ? [covariance $columns($name) $columns(slack)] / $variance : 0.0}]
+        dict set term_spread $class $name [lindex $spread end]
+    }
+    puts $report [format "%-30s %7d %6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $title $count std {*}$spread]
+    puts $report [format "%-30s %7s %6s %8.2f %8.2f %8.2f %8.2f %8.2f %8.2f %8.2f" "" "" share {*}$share]
+}
+
 # Stages by net class
 puts $report "\nDelay of the stages (driving arc and net hop) on those paths and their clock trees,"
 puts $report "each stage once; rotator and selector nets are also counted in their own class;"
