@@ -26,7 +26,7 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 folder's own path is left out, so a build folder can be moved.
 
 The figures in this document name the run that made them. Runs S1 to X8 have
-records in ``runs/`` (table in ``runs/index.rst``). Release 1.0 is commit
+records in ``runs/`` (table in "Run records"). Release 1.0 is commit
 449a75a (runs F6 and X6), whose final DEF and netlist equal those of the
 closing run F5a byte for byte. Release 1.1 is commit cba42b5, built from an
 empty build folder as runs F8 and X8, with the fitted estimate, the
@@ -283,16 +283,21 @@ Placement     10 ps, with the   none            Run F3 lost 20.8 ps on ``core_cl
                                                 50 ps), and the margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
-Global route  25 ps             10 ps           The estimate with the fitted RC against extraction
-                                                on the netlist of run F6 (run K3): the 95th
-                                                percentile of its setup optimism over the worst
-                                                1,000 endpoints is 24.9 ps, and the largest hold
-                                                optimism at the hold target 9.0 ps at FF. Hold is
-                                                repaired again after the hold buffers are
-                                                legalized.
-ECO           none              5 ps            works on the extracted parasitics and swaps cells
+Global route  30 ps             10 ps           The estimate (the stage-delay fit of run K3) against
+                                                the extraction that sign-off times, on the final
+                                                netlist of run F10 (run Q2): the 95th percentile
+                                                of its setup optimism over the worst 1,000
+                                                endpoints is 28.2 ps, and the largest hold
+                                                optimism at the hold target 8.5 ps at FF (run
+                                                X10). Hold is repaired again after the hold
+                                                buffers are legalized.
+ECO           floor of 40 ps    5 ps            works on the extracted parasitics and swaps cells
                                                 to a slower threshold voltage only, so that no
-                                                wire changes (run F7v)
+                                                wire changes (run F7v); a cell is swapped only
+                                                where its setup slack is 40 ps or more before the
+                                                swap, since the ECO's reading equals the final
+                                                extraction's and one swap cost up to 36.6 ps at
+                                                SS (run Q3)
 ============= ================= =============== ===================================================
 
 Ideal clocks at placement leave out the skew that the tree adds between launch
@@ -379,6 +384,20 @@ local paths stay 22.2 ps pessimistic on average, since one value a layer
 cannot give both the short nets' stubs and the long nets their extracted
 capacitance, and the target of 95% is still missed. Hold correlates well:
 all of the worst 1,000 hold endpoints lie within 20 ps at FF.
+
+Release 1.2 measures the correlation against the extraction that sign-off
+times (the flow's extraction took the estimate's cut resistance up to
+release 1.1) and reports the spread of each term ("Runs Q2 to X11: release
+1.2", sections 2 to 4). On F10's netlist (run Q2) the difference has a
+standard deviation of 17.3 ps. The short-net term has 5.5 ps of it and 23%
+of the variance; the term of the other nets of 10 um or more, on their guide
+layers, has 12.0 ps and 56% (14.8 ps on the rotator and selector paths). At
+that spread no mean gives 95% within 20 ps. Fits of the same netlist against
+the corrected extraction by the objectives of K3, K1 and K2 (runs K4 to K6)
+gave 64.0%, 74.5% (95th percentile 57.2 ps optimistic) and 62.9%, and none
+moved the per-load spread of the stage delay on the longer nets (5.3 to
+6.4 ps), so the flow keeps K3's fit. The global router of this OpenROAD takes
+no tile size (0.57 um here), so a finer grid could not be tried.
 
 Hold at sign-off read 5.3 ps below the flow in run F1, which set the
 global-route hold margin of 10 ps, and the margin held in runs F5a and F6

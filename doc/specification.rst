@@ -245,19 +245,30 @@ run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
 the first full pass (run F1). A stage meets its margin when its loss to the
 next stage is no larger than the margin.
 
-Global route repairs to margins taken from its estimate's error. The
-estimate with the fitted RC was compared with extraction on the final
-netlist of run F6 (run K3). Setup repairs to the 95th percentile of the
-estimate's optimism over the worst 1,000 setup endpoints, 24.9 ps, so 25 ps.
-Hold repairs to the largest optimism among the endpoints that hold repair
-leaves at its target, 9.0 ps at FF over 858 endpoints, so 10 ps. Near the
-critical slack the estimate is pessimistic (no endpoint with an estimated
-slack under 50 ps reads more than 1.7 ps above extraction), so the setup
-margin also covers what detailed route and fill change. The hold margin
-covers less on another netlist: on that of run F7 the largest hold optimism
-was 15.9 ps, and two endpoints missed hold at FF by up to 0.96 ps (run X7).
-The ECO stage therefore repairs hold to 5 ps on the extracted parasitics of
-the routed database, by threshold-voltage swaps that change no wire.
+Global route repairs to margins taken from its estimate's error against the
+extraction that sign-off times. The estimate keeps the stage-delay fit of run
+K3; it was compared with that extraction on the final netlist of run F10 (run
+Q2), and fits of the same netlist by each objective did not do better (runs
+K4 to K6). Setup repairs to the 95th percentile of the estimate's optimism
+over the worst 1,000 setup endpoints, 28.2 ps, so 30 ps. Hold repairs to the
+largest optimism among the endpoints that hold repair leaves at its target
+(estimated slack 10 to 15 ps), 8.5 ps at FF over 882 endpoints of F10
+(``make hold_correlation`` in run X10), so 10 ps.
+Near the critical slack the estimate is pessimistic (all 66 endpoints with an
+estimated slack under 50 ps read 9.7 ps or more below extraction), so the
+setup margin also covers what detailed route and fill change. The hold
+margin covers less on another netlist: on that of run F7 the largest hold
+optimism was 15.9 ps, and on F10's the largest was 24.6 ps; the thinnest
+hold at sign-off, +2.5 ps at FF from ``scan_in[15]`` into a scan input, had
+an estimated slack of 18.9 ps, above the target (run X10). The ECO
+stage therefore repairs hold to 5 ps on the extracted parasitics of the
+routed database, by threshold-voltage swaps that change no wire.
+
+The ECO stage swaps a cell only where its setup slack, read before the swap,
+is at least 40 ps. Its reading equals the final extraction's at every one of
+the worst 2,116 setup endpoints of F10 (run Q3), so the floor has only to
+cover what one swap costs the paths through the cell: up to 36.6 ps at SS,
+for a launching ``SDFHx1`` from L to R, the largest of F10's 16 swaps.
 
 5 Crossings
 ===========

@@ -168,9 +168,9 @@ and thin FF hold (+2.5 ps) and TT clock slew (56.7 ps against 60 ps).
 
 Release 1.1 is commit cba42b5. Its figures come from one `make signoff` on a
 clean checkout of that commit into an empty `build/`, beside the locked
-limits (flow run F8, sign-off run X8). The record is in runs/release_1_1.rst,
-and the estimate's fit and the runs that led to it are in
-runs/estimate_fit.rst. The RTL is that of commit 1832f7c. The flow changed
+limits (flow run F8, sign-off run X8). The record is "Runs F7 to X8: release 1.1", and the estimate's fit
+and the runs that led to it are in "Runs R1, K1 to K3 and T1 to T4: the
+estimate's fit". The RTL is that of commit 1832f7c. The flow changed
 from global route on: RC of the global-route estimate fitted to the
 estimate's own geometry (run K3 on the netlist of release 1.0), global-route
 margins of 25 ps setup and 10 ps hold taken from that estimate's errors
@@ -183,8 +183,8 @@ stage.
 `make views` writes the hand-off views into `build/views`: GDS, the LEF
 abstract, the final netlist, Liberty and SPEF at SS, TT and FF, and the SDC
 of each mode. They are built, not committed, and read back in `make
-signoff`. The chip team's datasheet is doc/integration.rst, and the flow's
-hand-over for the next block is doc/flow.rst.
+signoff`. The chip team's datasheet is "Stripe splitter: integration notes", and
+the flow's hand-over for the next block is "Stripe splitter: flow hand-over".
 
 What stays open in 1.1 is the global-route correlation (57.8% against 95%, run
 X8), listed in `signoff/pending` with its cause. The notes on the hold margin,
@@ -193,6 +193,6 @@ are in the release record.
 
 ## Release 1.0
 
-Release 1.0 is commit 449a75a (runs F6, X6 and X6r, record in
-runs/release.rst). It passed the sign-off command with the global-route
+Release 1.0 is commit 449a75a (runs F6, X6 and X6r, record "Runs F6, X6
+and X6r: release 1.0"). It passed the sign-off command with the global-route
 correlation open at 53.2%.
