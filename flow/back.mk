@@ -280,6 +280,33 @@ eco_floor_cut: eco_floor
 	awk -F'\t' -v OFS='\t' 'NR == 1 { $$2 = $$2 - 5 } { print }' $(REPORTS)/eco_floor_final.tsv > $(REPORTS)/eco_floor_final_cut.tsv
 	! $(ECO_FLOOR_COMPARE) $(REPORTS)/eco_floor_eco.tsv $(REPORTS)/eco_floor_final_cut.tsv
 
+# What each of the ECO stage's swaps cost the setup of the paths through the
+# cell, at SS on the ECO's parasitics: cells whose master changed, with their
+# worst output slack before and after. An analysis, not a check.
+.PHONY: swap_cost clock_estimate
+swap_cost: $(ECO)
+	@mkdir -p $(REPORTS)
+	$(foreach stage,route eco,STAGE=$(stage) $(RUN) $(OPENROAD) -exit -no_init flow/report/swap_cost.tcl > $(REPORTS)/swap_cost_$(stage).log 2>&1 || { tail -5 $(REPORTS)/swap_cost_$(stage).log; exit 1; };)
+	awk -F'\t' 'NR == FNR { master[$$1] = $$2; slack[$$1] = $$3; next } \
+	    ($$1 in master) && master[$$1] != $$2 { swaps++; cost = slack[$$1] - $$3; if (cost > worst) worst = cost; \
+	        printf "%s\t%s -> %s\tbefore %.1f\tafter %.1f\tcost %.1f ps\n", $$1, master[$$1], $$2, slack[$$1], $$3, cost } \
+	    END { printf "swap_cost: %d swaps, largest cost %.1f ps\n", swaps, worst }' \
+	    $(REPORTS)/swap_cost_route.tsv $(REPORTS)/swap_cost_eco.tsv > $(REPORTS)/swap_cost.rpt
+	@tail -1 $(REPORTS)/swap_cost.rpt
+
+# Late clock arrival at the track and address units' registers, estimate less
+# extraction, averaged by the clock branch that drives them. An analysis.
+clock_estimate: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(foreach mode,extracted estimate,MODE=$(mode) $(RUN) $(OPENROAD) -exit -no_init flow/report/clock_estimate.tcl > $(REPORTS)/clock_estimate_$(mode).log 2>&1 || { tail -5 $(REPORTS)/clock_estimate_$(mode).log; exit 1; };)
+	awk -F'\t' 'NR == FNR { extracted[$$1] = $$3; next } ($$1 in extracted) { \
+	        branch = $$2; sub(/^clkbuf_(leaf_)?[0-9_]*(f_)?/, "", branch); sub(/\/Y$$/, "", branch); \
+	        pins[branch]++; sum[branch] += $$3 - extracted[$$1]; late[branch] += extracted[$$1] } \
+	    END { for (branch in pins) printf "%-40s %5d pins, extracted %6.1f ps, estimate less extraction %6.1f ps\n", \
+	        branch, pins[branch], late[branch] / pins[branch], sum[branch] / pins[branch] }' \
+	    $(REPORTS)/clock_estimate_extracted.tsv $(REPORTS)/clock_estimate_estimate.tsv | sort > $(REPORTS)/clock_estimate.rpt
+	@cat $(REPORTS)/clock_estimate.rpt
+
 # Hold slack of the worst 1,000 endpoints at FF, estimate against extraction
 hold_correlation: $(FINAL) $(SPEFS)
 	@mkdir -p $(REPORTS)

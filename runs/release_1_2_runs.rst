@@ -13,8 +13,9 @@ Release 1.2 is commit 1945f38. It keeps the RTL of commit 1832f7c and the
 flow of the candidate (commit abdbd9c, "Runs Q1 to X10: release 1.2
 candidate"), with three changes: global route repairs setup to 30 ps in place
 of 25 ps, the ECO stage's setup floor is 40 ps in place of 20 ps, and the
-correlation report gives the spread of each term. Runs Q2 to Q3 are analyses
-on the final database of F10; F11 and X11 are the release run.
+correlation report gives the spread of each term. Runs Q2 and Q3 are
+analyses on the final database of F10, Q4 on F8's and Q5 on F10's and F11's;
+F11 and X11 are the first clean-checkout run, F12 and X12 the release run.
 
 ==== =========== ==========================================================================
 Run  Commit      What
@@ -28,8 +29,16 @@ K6   1945f38     the joint fit of capacitance and Elmore delay (K2's objective),
 Q3   1945f38     F10's setup slack per endpoint as the ECO stage reads it against the
                  final extraction, and the setup that each of F10's 16 swaps cost
 F11  1945f38     ``make signoff`` from a clean checkout into an empty ``build/``: the flow
-X11  1945f38     the same ``make signoff``: the sign-off command beside the locked limits
-                 and the project's scripts
+X11  1945f38     the same ``make signoff``: the sign-off command and the project's
+                 scripts; the checkout had no locked limits beside it, so the command's
+                 lock check did not compare them (``signoff lock`` afterwards: LOCK PASS)
+Q4   1945f38     the correlation report of 1945f38 on F8's final database, against
+                 F8's own extraction (X8's reference) and against the command's (Q1's)
+Q5   1945f38     clock pin arrivals of the track and address units, estimate against
+                 extraction, on F10 and F11
+F12  1945f38     a second clean checkout into an empty ``build/``, this time beside the
+                 locked limits: the flow
+X12  1945f38     the same ``make signoff``: the release run
 ==== =========== ==========================================================================
 
 2 The spread of the correlation
