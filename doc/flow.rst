@@ -25,12 +25,16 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 ``flow/cts.tcl`` from the clock tree. Dates play no part, and the build
 folder's own path is left out, so a build folder can be moved.
 
-The figures in this document name the run that made them. Runs S1 to X8 have
-records in ``runs/`` (table in "Run records"). Release 1.0 is commit
+The figures in this document name the run that made them. Runs S1 to X12
+have records in ``runs/`` (table in "Run records"). Release 1.0 is commit
 449a75a (runs F6 and X6), whose final DEF and netlist equal those of the
 closing run F5a byte for byte. Release 1.1 is commit cba42b5, built from an
 empty build folder as runs F8 and X8, with the fitted estimate, the
-global-route margins and the ECO stage of sections 4 and 5.
+global-route margins and the ECO stage of sections 4 and 5. Release 1.2
+is commit 1945f38, built from an empty build folder as runs F12 and X12,
+with the kit's RC kept in every database, the trimmed delay chain of the
+free registers' tree, and the global-route margins and ECO floor derived
+against the extraction that sign-off times.
 
 2 ASAP7 set-up
 ==============
@@ -313,16 +317,16 @@ The losses measured in each full run are listed below, in ps at SS. A negative
 loss is a gain. Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
-========================= ======== ======== ======== ======== ======== ===========
-Step and clock            F1       F3       F4       F5a      F8       Margin now
-========================= ======== ======== ======== ======== ======== ===========
-Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     10
-Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      10
-Tree to route, core       18.4     -21.5    2.3      3.7      11.0     20
-Tree to route, in         2.5      4.2      2.9      9.0      4.0      20
-Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    25
-Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     25
-========================= ======== ======== ======== ======== ======== ===========
+========================= ======== ======== ======== ======== ======== ======== ======== ===========
+Step and clock            F1       F3       F4       F5a      F8       F10      F11      Margin now
+========================= ======== ======== ======== ======== ======== ======== ======== ===========
+Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     10
+Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      10
+Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    20
+Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      20
+Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    30
+Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     30
+========================= ======== ======== ======== ======== ======== ======== ======== ===========
 
 In run F5a placement ended at +11.6 ps on ``core_clk`` and +363.4 ps on
 ``in_clk`` with the added uncertainty, the tree at +14.6 ps and +365.1 ps
@@ -335,6 +339,9 @@ differences of the stage reports. In run F8, with the fitted estimate,
 global route ended at +8.3 ps on ``core_clk``, short of its margin of 25 ps,
 and the final extraction read +32.4 ps, so the estimate's pessimism near the
 critical slack appears as a gain from global route to the final database.
+F10 and F11 had a global-route margin of 25 and 30 ps; F11's larger margin
+took global route to +31.8 ps (F10 +25.9 ps) and the final slack to +42.5 ps
+(F10 +40.8 ps).
 
 6 Correlation record
 ====================
@@ -346,22 +353,24 @@ parasitics and once with global-route estimates, and requires 95% of them
 within 20 ps. ``make hold_correlation`` does the same for the worst 1,000
 hold endpoints at FF. The record is listed below.
 
-==================================== ========== ========== ========== ========== ==========
-Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8
-==================================== ========== ========== ========== ========== ==========
-RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6
-Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%
-Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps
-Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps
-Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps
-Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps
-Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps
-==================================== ========== ========== ========== ========== ==========
+==================================== ========== ========== ========== ========== ========== ========== ==========
+Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8     F10, X10   F11, X11
+==================================== ========== ========== ========== ========== ========== ========== ==========
+RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6   K3 on F6   K3 on F6
+Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%      64.7%      68.1%
+Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps    +25.9 ps   +31.8 ps
+Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps   +40.8 ps   +42.5 ps
+Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps   +40.8 ps   +42.5 ps
+Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps   +10.0 ps   +10.0 ps
+Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps    +2.5 ps    +2.3 ps
+==================================== ========== ========== ========== ========== ========== ========== ==========
 
 The figures from run F5a on come from the current form of the script, which
 routes the final netlist globally and compares it with that netlist's
 extraction. The earlier figures come from its first form, which timed the
-global-route database against the final extraction.
+global-route database against the final extraction. Up to F8 the reference
+was the flow's own extraction, which took its cut resistance from the
+estimate; from F10 on it equals the sign-off command's.
 
 With the routed fit of run F1 the estimate stayed pessimistic on most short
 paths: in run X5 (and X6) the differences had a mean of -13.2 ps and a
@@ -387,7 +396,7 @@ all of the worst 1,000 hold endpoints lie within 20 ps at FF.
 
 Release 1.2 measures the correlation against the extraction that sign-off
 times (the flow's extraction took the estimate's cut resistance up to
-release 1.1) and reports the spread of each term ("Runs Q2 to X11: release
+release 1.1) and reports the spread of each term ("Runs Q2 to X12: release
 1.2", sections 2 to 4). On F10's netlist (run Q2) the difference has a
 standard deviation of 17.3 ps. The short-net term has 5.5 ps of it and 23%
 of the variance; the term of the other nets of 10 um or more, on their guide

@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8 and X10), router markers apart.
+runs X3, X5 to X8 and X10 to X12), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -78,4 +78,15 @@ F9  Release 1.2 candidate uncommitted final     n/a      n/a    n/a    n/a      
 T5  Release 1.2 candidate uncommitted groute    +25.9    +354.4 0.0    +10.0    0    n/a    n/a   n/a
 F10 Release 1.2 candidate abdbd9c     final     +40.8    n/a    0.0    +1.4     0    0      7,856 61,020
 X10 Release 1.2 candidate abdbd9c     sign-off  +40.8    n/a    0.0    +2.5     0    0      7,856 61,020
+Q2  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+K4  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+K5  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+K6  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q3  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+F11 Release 1.2           1945f38     final     +42.5    +362.6 0.0    +1.8     0    0      7,856 61,019
+X11 Release 1.2           1945f38     sign-off  +42.5    n/a    0.0    +2.3     0    0      7,856 61,019
+Q4  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q5  Release 1.2           99163d1     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+F12 Release 1.2           1945f38     final     +42.5    +362.6 0.0    +1.8     0    0      7,856 61,019
+X12 Release 1.2           1945f38     sign-off  +42.5    n/a    0.0    +2.3     0    0      7,856 61,019
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

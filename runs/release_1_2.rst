@@ -16,7 +16,7 @@ kit's layer and via RC, and the tree stage trims the delay chain ahead of
 built in release 1.1's build folder by ``make`` (every stage from the
 floorplan on ran again, because their scripts changed), not from a clean
 checkout into an empty ``build/``, and no clean-checkout run was made.
-Its open items are taken up in "Runs Q2 to X11: release 1.2", which
+Its open items are taken up in "Runs Q2 to X12: release 1.2", which
 records the release.
 
 ==== =========== ==========================================================================

@@ -6,11 +6,11 @@ stripe_splitter,core_area_um2,19782.1
 stripe_splitter,die_area_um2,21041.9
 stripe_splitter,excepted_endpoints,472
 stripe_splitter,exceptions,8
-stripe_splitter,hold_slack_ns,0.002452
+stripe_splitter,hold_slack_ns,0.002326
 stripe_splitter,max_delays_ns,1
 stripe_splitter,period_ns,1
-stripe_splitter,power_mw,82.9649
-stripe_splitter,setup_slack_ns,0.040768
+stripe_splitter,power_mw,82.9621
+stripe_splitter,setup_slack_ns,0.042528
 stripe_splitter,synth_cells,57948
 stripe_splitter,timed_endpoints,23328
-stripe_splitter,wire_length_um,408441
+stripe_splitter,wire_length_um,408387

@@ -12,69 +12,90 @@ bilinear interpolation, sending 4-bit gray levels to the blanking-plate
 serializer. It is hardened flat in ASAP7 by the project's own Yosys and
 OpenROAD flow, with full scan in 16 chains and two clock trees.
 
-The picture shows the final database of run F10 (commit abdbd9c), drawn by
-`make picture`: banks in black, RVT cells in blue, LVT in orange, SLVT in red,
-clock cells in green and hold delay cells in violet.
+The picture shows the final database of run F12 (release 1.2, commit
+1945f38), drawn by `make picture`: banks in black, RVT cells in blue, LVT in
+orange, SLVT in red, clock cells in green and hold delay cells in violet.
 
-![Layout of run F10](doc/layout.png)
+![Layout of run F12](doc/layout.png)
 
 ## Status
 
-Release 1.1 is commit cba42b5 (runs F8 and X8). Release 1.2 is **not cut**.
-Its candidate, commit abdbd9c, keeps the kit's layer and via RC in every
-database's technology (release 1.1's flow extracted its vias with the
-estimate's fitted resistance, which is why it read the worst setup path at
-+32.4 ps where sign-off read +15.5 ps) and trims the tree builder's delay
-chain ahead of `core_clk`'s free registers (the cause of the hold buffers on
-release 1.1's two worst setup paths). Its run F10 was built by `make` in a
-build folder whose every stage ran again, not from a clean checkout into an
-empty `build/`; `make signoff` on it (run X10) gave SIGNOFF PASS with 28
-checks, the lock included, and 21 of its 22 steps passed. The block is
-**not signed off**, because the project's global-route correlation target is
-missed (64.7% against 95%, run X10). The record is "Runs Q1 to X10: release
-1.2 candidate" in `runs/`.
+Release 1.2 is commit 1945f38. One `make signoff` from a clean checkout of
+that commit into an empty `build/`, beside the locked limits (flow run F12,
+sign-off run X12), gave SIGNOFF PASS with 28 checks, the lock included; 23
+of the 24 steps of `make signoff` passed, and the global-route correlation
+failed (68.1% against the project's 95%). The block passes the sign-off
+command, and the flow's timing agrees with the command's: the flow's SS
+extraction equals the command's byte for byte below the header, and the
+flow's final worst setup is the command's (+42.5 ps). The block is **not
+signed off** while the correlation target stays open. The record is "Runs
+Q2 to X12: release 1.2" in `runs/`; F11 and X11 were the same run from a
+clean checkout without the locked limits beside it, and gave the same
+figures.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X10 |
-| Flow's extraction equal to the command's | closed | SPEF equal below the header on F8's database; worst setup +40.8 ps in both | Q1, X10 |
-| Hold buffers on the worst setup paths | closed | none on the worst 20 setup paths; worst setup +40.8 ps (+15.5 ps in X8) | X10 |
-| Clean-checkout release run of the candidate | open | not made | - |
-| Steps of `make signoff` | open | 21 of 22 passed, the correlation failed | X10 |
-| Correlation, worst 1,000 endpoints | open | 64.7% against 95%; local paths 17.1 ps pessimistic on average (short-net term); fit not yet redone against the corrected extraction | X10, Q1 |
-| Hold at FF | closed, thin | +2.5 ps (+5.0 ps in X8) | X10 |
-| Clock pin slew at TT | closed, thin | 56.7 ps against 60 ps | X10 |
+| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X12 |
+| Flow's extraction equal to the command's | closed | SS SPEF equal below the header | X12 |
+| Flow's final setup against the command's | closed | +42.5 ps in both | X12 |
+| Flow's final FF hold against the command's | closed, 1 ps apart | +3.3 against +2.3 ps: the flow's OpenSTA puts a reference pin's clock 1 ps later on port paths | X12 |
+| Hold buffers on the worst setup paths | closed | none on the worst 20 setup paths | X12 |
+| Global-route margins and ECO floor | closed | 30 ps setup, 10 ps hold, floor 40 ps, derived against the corrected extraction | Q2, Q3 |
+| Steps of `make signoff` | open | 23 of 24 passed, the correlation failed | X12 |
+| Correlation, worst 1,000 endpoints | open | 68.1% against 95%; standard deviation 18.9 ps, which no per-layer fit lowers (K4 to K6) | X12 |
+| Hold at FF | closed, thin | +2.3 ps (+5.0 ps in release 1.1) | X12 |
+| Clock pin slew at TT | closed, thin | 57.5 ps against 60 ps | X12 |
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-run X10 (commit abdbd9c, the release 1.2 candidate).
+run X12 (commit 1945f38, release 1.2).
 
 | Target | Limit | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X10 | abdbd9c |
-| Track latency | at most 15 cycles | 12 | X10 | abdbd9c |
-| Row of 4,096 beams | at most 342 cycles | 342 | X10 | abdbd9c |
-| Line and branch coverage | 90% | 100%, 100% | X10 | abdbd9c |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X10 | abdbd9c |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +40.8 ps | X10 | abdbd9c |
-| Hold, both modes, SS and FF | 0 ps | +12.0 ps (SS), +2.5 ps (FF) | X10 | abdbd9c |
-| Clock pin slew at TT | at most 60 ps | 56.7 ps | X10 | abdbd9c |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X10 | abdbd9c |
-| Static IR drop | at most 2.5% | 1.19% (8.3 mV) | X10 | abdbd9c |
-| Die area | at most 21,100 um2 | 21,042 um2 | X10 | abdbd9c |
-| Utilization (cells, taps, banks) | 52% | 51.6% | X10 | abdbd9c |
-| SLVT share | at most 32% | 23.1% | X10 | abdbd9c |
-| Scan | 16 chains, one domain each | 16 chains, shift passes | X10 | abdbd9c |
-| Four-state reset run | no unknown control output | pass | X10 | abdbd9c |
-| Stage margins | each loss within its stage's margin | pass | X10 | abdbd9c |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 64.7% (open) | X10 | abdbd9c |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X12 | 1945f38 |
+| Track latency | at most 15 cycles | 12 | X12 | 1945f38 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X12 | 1945f38 |
+| Line and branch coverage | 90% | 100%, 100% | X12 | 1945f38 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X12 | 1945f38 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +42.5 ps | X12 | 1945f38 |
+| Hold, both modes, SS and FF | 0 ps | +12.1 ps (SS), +2.3 ps (FF) | X12 | 1945f38 |
+| Clock pin slew at TT | at most 60 ps | 57.5 ps | X12 | 1945f38 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X12 | 1945f38 |
+| Static IR drop | at most 2.5% | 1.19% (8.3 mV) | X12 | 1945f38 |
+| Die area | at most 21,100 um2 | 21,042 um2 | X12 | 1945f38 |
+| Utilization (cells, taps, banks) | 52% | 51.6% | X12 | 1945f38 |
+| SLVT share | at most 32% | 23.1% | X12 | 1945f38 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | X12 | 1945f38 |
+| Four-state reset run | no unknown control output | pass | X12 | 1945f38 |
+| Stage margins | each loss within its stage's margin | pass | X12 | 1945f38 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 68.1% (open) | X12 | 1945f38 |
 
-Power at the workload's activity is 83.0 mW (run X10). Power, the drop and
+Power at the workload's activity is 83.0 mW (run X12). Power, the drop and
 the figures on the banks rest on their typical-only view and are estimates.
-In run X10 the DRC deck's 24,744 markers lie in 16 rules that stock blocks break too.
+In run X12 the DRC deck's 24,741 markers lie in 16 rules that stock blocks
+break too.
 
-Release 1.1 is compared with release 1.0 below; the candidate is compared with release 1.1 in its record.
+Release 1.2 is compared with release 1.1 below, and release 1.1 with 1.0
+after it.
+
+| Item | 1.1 (X8) | 1.2 (X12) |
+| --- | --- | --- |
+| Sign-off command | SIGNOFF PASS, 28 | SIGNOFF PASS, 28 |
+| Setup at SS, TT, FF | +15.5, +210.1, +289.3 ps | +42.5, +209.8, +288.5 ps |
+| Hold at SS, TT, FF | +12.6, +11.5, +5.0 ps | +12.1, +6.5, +2.3 ps |
+| Flow's final setup against command | +32.4 against +15.5 ps | +42.5 against +42.5 ps |
+| Placed cells, cell area | 61,109, 7,865.8 um2 | 61,019, 7,856.4 um2 |
+| SLVT share | 23.1% | 23.1% |
+| Power | 83.0 mW | 83.0 mW |
+| DRC beyond stock rules | 0 | 0 |
+| Static IR drop | 1.21% | 1.19% |
+| Clock pin slew at TT | 52.5 ps | 57.5 ps |
+| Correlation, all | 57.8% (mean -15.0, std 18.0 ps) | 68.1% (mean -8.2, std 18.9 ps) |
+| Correlation, rotator and selector paths | 261 of 363 (-2.3 ps) | 298 of 415 (+1.8 ps) |
+| Correlation, local paths | 316 of 632 (-22.2 ps) | 378 of 576 (-15.2 ps) |
+| Correlation, other paths | 1 of 5 (-23.7 ps) | 5 of 9 (-18.5 ps) |
+
 
 | Item | 1.0 (X6) | 1.1 (X8) |
 | --- | --- | --- |
@@ -135,34 +156,58 @@ it changes. `make grid_drop` estimates the supply drop on the placed design.
 estimate to the final database's extraction, `make correlation_estimate_fit`
 times the correlation with that fit, and `make hold_correlation` and `make
 guide_fidelity` report the hold correlation and how closely detailed route
-keeps to its guides, none of them changing the flow.
+keeps to its guides. `make swap_cost` lists what each of the ECO stage's
+swaps cost the setup through the cell, and `make clock_estimate` how much
+later the estimate puts the track and address units' clock than extraction
+does, by clock branch. None of these changes the flow.
 `make signoff` builds to GDS whatever is out of date (from an empty `build/`
 it builds everything), builds and reads back the hand-off views, runs the
 sign-off command in both modes and at SS, TT and FF, and then the project's
 own scripts: the scan shift simulation, the scan enable timing and the
 four-state simulation, each with its seen-to-fail copy, the equivalence proof
 of mutant 103, the floorplan, scan chain and SLVT targets on the final
-database, clock skew, the global-route setup and hold correlations, the guide
-report, the stage margins, the RC fit and the worst paths. `build/` is the
-output folder. In the release run, `make signoff` took 93 minutes from an
-empty `build/` on 15 cores, with the flow on 8 threads and other runs sharing
-the machine for part of the time, and detailed routing peaked at 24.2 GB (run
-F8).
+database, the kit's RC in the final database (with a copy that must fail),
+clock skew, the global-route setup and hold correlations, the ECO's reading
+against the final extraction (`make eco_floor`, with a copy that must fail),
+the guide report, the stage margins, the RC fit and the worst paths.
+`build/` is the output folder. In the release run, `make signoff` took 93
+minutes from an empty `build/` on 15 cores, with the flow on 8 threads and
+other runs sharing the machine for part of the time, and detailed routing
+peaked at 24.4 GB (run F11).
 
-## Release 1.2 candidate
+## Release 1.2
 
-Commit abdbd9c is the candidate for release 1.2; it is not a release, since
-no clean-checkout run of it was made. Its figures come from run F10, built
-by `make` in release 1.1's build folder with every stage run again, and
-`make signoff` on it (run X10, beside the locked limits). The RTL is that of
-commit 1832f7c. The flow's databases keep the kit's layer and via RC, and
-every session that extracts checks it (`make kit_rc`, with `make
-kit_rc_cut`); the tree stage trims the delay chain ahead of `core_clk`'s
-free registers. The flow's final setup figure now equals the command's
-(+40.8 ps in both). Open are the clean-checkout release run, the
-correlation (64.7% against 95%, in `signoff/pending`), a fit of the estimate
-against the corrected extraction, new global-route margins and ECO floor,
-and thin FF hold (+2.5 ps) and TT clock slew (56.7 ps against 60 ps).
+Release 1.2 is commit 1945f38. Its figures come from one `make signoff` on
+a clean checkout of that commit into an empty `build/`, beside the locked
+limits (flow run F12, sign-off run X12); the record is "Runs Q2 to X12:
+release 1.2", and the candidate's record, which finds and fixes the causes,
+is "Runs Q1 to X10: release 1.2 candidate". The RTL is that of commit
+1832f7c. Against release 1.1 the flow changed in four places:
+
+- Every database's technology keeps the kit's layer and via RC, and the
+  estimate's fit goes to each timing corner alone. Release 1.1's flow
+  extracted its vias with the estimate's fitted resistance (V2 7.5 against
+  the kit's 17.2 ohm), which is why it read the worst setup path at
+  +32.4 ps where sign-off read +15.5 ps. Every session that extracts checks
+  the kit's values (`make kit_rc`, with `make kit_rc_cut`).
+- The tree stage trims the delay chain that the tree builder put ahead of
+  `core_clk`'s free registers, the cause of the hold buffers on release
+  1.1's two worst setup paths.
+- Global route repairs setup to 30 ps (the 95th percentile of the
+  estimate's optimism against the corrected extraction, 28.2 ps, run Q2)
+  and hold to 10 ps.
+- The ECO stage swaps a cell only where its setup slack is 40 ps or more:
+  its reading equals the final extraction's (`make eco_floor`), and one
+  swap of a launching flop costs up to 36.6 ps at SS (run Q3).
+
+What stays open in 1.2 is the global-route correlation (68.1% against 95%,
+run X12), listed in `signoff/pending` with its cause: the difference's
+standard deviation (18.9 ps) comes from the longer nets' stage delays and the
+clock trunk's estimate, and fits of the estimate against the corrected
+extraction by three objectives did not lower it (runs K4 to K6); the global
+router of this OpenROAD takes no finer grid. Thin margins and other known
+weaknesses (FF hold +2.3 ps, TT clock slew 57.5 ps, a 1 ps hold difference
+on reference-pin port paths) are listed in the record.
 
 ## Release 1.1
 
