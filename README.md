@@ -38,7 +38,7 @@ figures.
 | Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X12 |
 | Flow's extraction equal to the command's | closed | SS SPEF equal below the header | X12 |
 | Flow's final setup against the command's | closed | +42.5 ps in both | X12 |
-| Flow's final FF hold against the command's | closed, 1 ps apart | +3.3 against +2.3 ps: the flow's OpenSTA puts a reference pin's clock 1 ps later on port paths | X12 |
+| Flow's final FF hold against the command's | open, 1 ps apart | +3.3 against +2.3 ps: the flow's OpenSTA puts a reference pin's clock 1 ps later on port paths | X12 |
 | Hold buffers on the worst setup paths | closed | none on the worst 20 setup paths | X12 |
 | Global-route margins and ECO floor | closed | 30 ps setup, 10 ps hold, floor 40 ps, derived against the corrected extraction | Q2, Q3 |
 | Steps of `make signoff` | open | 23 of 24 passed, the correlation failed | X12 |
