@@ -339,6 +339,37 @@ guide_fidelity: $(FINAL) $(SPEFS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/guide_fidelity.tcl > $(REPORTS)/guide_fidelity.log 2>&1 || (tail -5 $(REPORTS)/guide_fidelity.log; exit 1)
 	@grep -E "^guide_fidelity:" $(REPORTS)/guide_fidelity.log
 
+# The global router's options screened on the finished netlist: for each, the
+# correlation with the report's global route switched to that option, against
+# the same extraction, and the routed wire against that route's guides. An
+# analysis; the flow routes with the options of the settings.
+.PHONY: router_screen clock_routes
+SCREEN                  = $(REPORTS)/router_screen
+ROUTERS                 = fastroute cugr resistance_aware
+ROUTER_fastroute        =
+ROUTER_cugr             = -use_cugr
+ROUTER_resistance_aware = -resistance_aware
+
+router_screen: $(FINAL) $(SPEFS)
+	$(foreach router,$(ROUTERS),mkdir -p $(SCREEN)/$(router) && \
+	    REPORT_DIR=$(SCREEN)/$(router) ROUTER_OPTIONS="$(ROUTER_$(router))" \
+	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(SCREEN)/$(router)/correlation.log 2>&1; \
+	    grep -q "^correlation:" $(SCREEN)/$(router)/correlation.log || { tail -5 $(SCREEN)/$(router)/correlation.log; exit 1; }; \
+	    REPORT_DIR=$(SCREEN)/$(router) GUIDES=$(SCREEN)/$(router)/correlation_guides.tsv \
+	    $(RUN) $(OPENROAD) -exit -no_init flow/report/guide_fidelity.tcl > $(SCREEN)/$(router)/guide_fidelity.log 2>&1 || \
+	    { tail -5 $(SCREEN)/$(router)/guide_fidelity.log; exit 1; };)
+	$(foreach router,$(ROUTERS),echo "$(router): $$(grep -h "^correlation:" $(SCREEN)/$(router)/correlation.log)"; \
+	    grep -h "^all " $(SCREEN)/$(router)/correlation_split.rpt | head -2; \
+	    grep -h "^guide_fidelity:" $(SCREEN)/$(router)/guide_fidelity.log;) | tee $(SCREEN)/router_screen.rpt
+
+# Clock nets: routed wire, the stage's guides and the report's global route by
+# layer and cut, and each net's driver and wire delay on the extraction and on
+# both estimates. An analysis.
+clock_routes: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(RUN) $(OPENROAD) -exit -no_init flow/report/clock_routes.tcl > $(REPORTS)/clock_routes.log 2>&1 || (tail -5 $(REPORTS)/clock_routes.log; exit 1)
+	@grep -E "^clock_routes:" $(REPORTS)/clock_routes.log
+
 # Pin and supply strap tables for the integration notes
 .PHONY: pin_table
 pin_table: $(FINAL)

@@ -107,12 +107,19 @@ proc check_kit_rc {} {
     puts "CHECK: the technology holds the kit's resistance on all [dict size $kit] layers and cuts"
 }
 
-# Global route with the layer adjustments of the settings
+# Global route with the layer adjustments and router options of the
+# settings. ROUTER_OPTIONS replaces the options in a report session, to
+# screen another router on a finished netlist; the stage refuses it.
+proc router_options {} {
+    if {[info exists ::env(ROUTER_OPTIONS)]} { return $::env(ROUTER_OPTIONS) }
+    return $::groute(options)
+}
+
 proc route_globally {congestion_report} {
     foreach {layer adjustment} $::groute(adjustments) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -congestion_iterations $::groute(iterations) -verbose \
+    global_route -congestion_iterations $::groute(iterations) -verbose {*}[router_options] \
         -congestion_report_file $congestion_report
 }
 

@@ -230,7 +230,12 @@ foreach name [dict keys $nets] {
 # Global route on the same netlist
 # ------------------------------------------------------------------------------
 
-reroute_final $block $output/correlation_congestion.rpt
+if {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "stage"} {
+    stage_route $block
+} else {
+    reroute_final $block $output/correlation_congestion.rpt
+}
+write_guides $block $output/correlation_guides.tsv
 estimate_parasitics -global_routing
 
 set targets {}

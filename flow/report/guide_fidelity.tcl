@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/report/wire_usage.tcl
+source flow/report/reroute.tcl
 
 set output [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$::build/report"}]
 file mkdir $output
@@ -30,6 +31,13 @@ set_propagated_clock [all_clocks]
 read_spef ${final}_SS.spef
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+
+# GUIDES compares the routed wire with another global route of the same
+# netlist (the guides that correlation.tcl writes), in place of the guides
+# that detailed route followed.
+if {[info exists ::env(GUIDES)]} {
+    puts "guide_fidelity: [read_guides $block $::env(GUIDES)] guides read from $::env(GUIDES)"
+}
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------

@@ -13,3 +13,50 @@ proc reroute_final {block congestion_report} {
     }
     route_globally $congestion_report
 }
+
+# Guides as net, layer, via layer and box, so that another session can time
+# or compare a route that it did not make
+proc write_guides {block path} {
+    set handle [open $path w]
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            puts $handle [join [list [$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+        }
+    }
+    close $handle
+}
+
+proc read_guides {block path} {
+    set tech [ord::get_db_tech]
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    }
+    set handle [open $path r]
+    set count 0
+    while {[gets $handle line] >= 0} {
+        lassign [split $line \t] name layer via x0 y0 x1 y1
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [split $line \t]] != 7} {
+            error "read_guides: line [expr {$count + 1}] of $path names no net of the block: $line"
+        }
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        incr count
+    }
+    close $handle
+    if {!$count} { error "read_guides: $path holds no guide" }
+    return $count
+}
+
+# The stage's own global route: the guides that detailed route followed are
+# kept on the database, and the estimate times them once the routed wire is
+# dropped from the session.
+proc stage_route {block} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    if {![grt::have_routes]} { error "stage_route: the database holds no global route" }
+}
