@@ -18,6 +18,9 @@ read_constraints func
 setup_parasitics
 set_propagated_clock [all_clocks]
 
+# The stage routes with the settings' options alone.
+if {[info exists ::env(ROUTER_OPTIONS)]} { error "groute: ROUTER_OPTIONS screens a finished netlist, the stage routes with the settings" }
+
 # scan_en is left free in the flow, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 
@@ -53,10 +56,13 @@ report_worst_slack -min -digits 1
 # Slews are repaired with a fifth in hand, since the routed wires of a flop
 # output reached 0.343 ns against the 0.32 ns limit in the first full pass.
 repair_design -slew_margin 20 -cap_margin 20
+
+# Each global_route call sets the router's options afresh, so the
+# incremental calls repeat them.
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
+global_route -start_incremental {*}$::groute(options)
 detailed_placement
-global_route -end_incremental -congestion_report_file $output/congestion_design.rpt
+global_route -end_incremental {*}$::groute(options) -congestion_report_file $output/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -65,9 +71,9 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 
-global_route -start_incremental
+global_route -start_incremental {*}$::groute(options)
 detailed_placement
-global_route -end_incremental -congestion_report_file $output/congestion_timing.rpt
+global_route -end_incremental {*}$::groute(options) -congestion_report_file $output/congestion_timing.rpt
 
 # Legalizing the hold buffers and routing them again can take a path back
 # below the hold margin (scan_in[13] by 11 ps in trial T2), so hold is
@@ -77,9 +83,9 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 
-global_route -start_incremental
+global_route -start_incremental {*}$::groute(options)
 detailed_placement
-global_route -end_incremental -congestion_report_file $output/congestion_hold.rpt
+global_route -end_incremental {*}$::groute(options) -congestion_report_file $output/congestion_hold.rpt
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -80,6 +80,7 @@ set ::cts(clock_rc)             {1.90076e-02 1.63830e-01}
 # detailed router.
 set ::groute(adjustments)       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set ::groute(iterations)        100
+set ::groute(options)           {-resistance_aware}
 
 # ------------------------------------------------------------------------------
 # Power grid estimate
