@@ -352,7 +352,7 @@ ROUTER_resistance_aware = -resistance_aware
 
 router_screen: $(FINAL) $(SPEFS)
 	$(foreach router,$(ROUTERS),mkdir -p $(SCREEN)/$(router) && \
-	    REPORT_DIR=$(SCREEN)/$(router) ROUTER_OPTIONS="$(ROUTER_$(router))" \
+	    REPORT_DIR=$(SCREEN)/$(router) ROUTE=reroute ROUTER_OPTIONS="$(ROUTER_$(router))" \
 	    $(RUN) $(OPENROAD) -exit -no_init flow/report/correlation.tcl > $(SCREEN)/$(router)/correlation.log 2>&1; \
 	    grep -q "^correlation:" $(SCREEN)/$(router)/correlation.log || { tail -5 $(SCREEN)/$(router)/correlation.log; exit 1; }; \
 	    REPORT_DIR=$(SCREEN)/$(router) GUIDES=$(SCREEN)/$(router)/correlation_guides.tsv \

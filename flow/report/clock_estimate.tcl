@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 switch -- $mode {
     extracted { read_spef ${final}_SS.spef }
     estimate  {
-        reroute_final $block $output/clock_estimate_congestion.rpt
+        report_route $block $output/clock_estimate_congestion.rpt
         estimate_parasitics -global_routing
     }
     default { error "clock_estimate: MODE must be extracted or estimate, not $mode" }

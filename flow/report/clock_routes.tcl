@@ -93,7 +93,16 @@ proc arrivals {nets} {
         foreach load $loads {
             set latest [expr {max($latest, [get_property [get_pins $load] arrival_max_rise])}]
         }
-        dict set result [$net getName] [list $driver [llength $loads] $start $latest]
+        set input $start
+        if {[string first / $driver] >= 0} {
+            set inst [$::block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                }
+            }
+        }
+        dict set result [$net getName] [list $driver [llength $loads] $start $latest $input]
     }
     return $result
 }
@@ -106,7 +115,7 @@ set extracted [arrivals $clock_nets]
 # ------------------------------------------------------------------------------
 
 stage_route $block
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $output/clock_routes_stage.spef
 set stage_timed [arrivals $clock_nets]
 
 reroute_final $block $output/clock_routes_congestion.rpt
@@ -114,22 +123,22 @@ estimate_parasitics -global_routing -spef_file $output/clock_routes_estimate.spe
 set estimated [arrivals $clock_nets]
 
 set handle [open $output/clock_routes.tsv w]
-puts $handle "# net\tdriver\tmaster\tloads\text_driver_ps\text_wire_ps\test_driver_ps\test_wire_ps\tstage_driver_ps\tstage_wire_ps\t[join [lmap l $layers {set _ r_$l}] \t]\t[join [lmap c $cuts {set _ r_$c}] \t]\t[join [lmap l $layers {set _ g_$l}] \t]\t[join [lmap c $cuts {set _ g_$c}] \t]\t[join [lmap l $layers {set _ s_$l}] \t]\t[join [lmap c $cuts {set _ s_$c}] \t]\tndr"
+puts $handle "# net\tdriver\tmaster\tloads\text_driver_ps\text_wire_ps\test_driver_ps\test_wire_ps\tstage_driver_ps\tstage_wire_ps\text_input_ps\test_input_ps\tstage_input_ps\t[join [lmap l $layers {set _ r_$l}] \t]\t[join [lmap c $cuts {set _ r_$c}] \t]\t[join [lmap l $layers {set _ g_$l}] \t]\t[join [lmap c $cuts {set _ g_$c}] \t]\t[join [lmap l $layers {set _ s_$l}] \t]\t[join [lmap c $cuts {set _ s_$c}] \t]\tndr"
 foreach net $clock_nets {
     set name [$net getName]
     if {![dict exists $extracted $name]} continue
-    lassign [dict get $extracted $name] driver count ext_start ext_end
-    lassign [dict get $estimated $name] - - est_start est_end
-    lassign [dict get $stage_timed $name] - - stage_start stage_end
+    lassign [dict get $extracted $name] driver count ext_start ext_end ext_input
+    lassign [dict get $estimated $name] - - est_start est_end est_input
+    lassign [dict get $stage_timed $name] - - stage_start stage_end stage_input
     set master port
     if {[string first / $driver] >= 0} {
         set master [[[$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]] getMaster] getName]
     }
     set rule [$net getNonDefaultRule]
     set ndr [expr {$rule eq "NULL" ? "-" : [$rule getName]}]
-    puts $handle [format "%s\t%s\t%s\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%s\t%s\t%s\t%s\t%s\t%s\t%s" $name $driver $master $count \
+    puts $handle [format "%s\t%s\t%s\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%s\t%s\t%s\t%s\t%s\t%s\t%s" $name $driver $master $count \
         $ext_start [expr {$ext_end - $ext_start}] $est_start [expr {$est_end - $est_start}] \
-        $stage_start [expr {$stage_end - $stage_start}] \
+        $stage_start [expr {$stage_end - $stage_start}] $ext_input $est_input $stage_input \
         [usage_text [dict get $routed $name] $layers] [usage_text [dict get $routed $name] $cuts] \
         [usage_text [guide_usage $net] $layers] [usage_text [guide_usage $net] $cuts] \
         [usage_text [dict get $staged $name] $layers] [usage_text [dict get $staged $name] $cuts] $ndr]

@@ -230,11 +230,7 @@ foreach name [dict keys $nets] {
 # Global route on the same netlist
 # ------------------------------------------------------------------------------
 
-if {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "stage"} {
-    stage_route $block
-} else {
-    reroute_final $block $output/correlation_congestion.rpt
-}
+set route [report_route $block $output/correlation_congestion.rpt]
 write_guides $block $output/correlation_guides.tsv
 estimate_parasitics -global_routing
 
@@ -410,6 +406,7 @@ set report [open $output/correlation_split.rpt w]
 puts $report "Global-route estimate less extracted value, in ps, over the worst $endpoints setup"
 puts $report "endpoints of $final.odb timed with ${final}_SS.spef."
 puts $report "Estimate RC: flow/rc_fit.tcl[expr {[info exists ::env(RC_FILE)] ? " over $::env(RC_FILE)" : ""}]"
+puts $report "Global route: [expr {$route eq "stage" ? "the stage's own, as detailed route followed it" : "the final netlist routed again, options {[router_options]}"}]"
 
 # Endpoints by path class
 puts $report "\nSlack difference by path class: rotator and selector paths, local paths (half or"
@@ -679,7 +676,8 @@ close $report
 # An endpoint without a global-route path counts as a miss.
 set count [dict size $extracted]
 set share [expr {$count ? double($within) / $count : 0.0}]
-puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required, 95th percentile %.1f ps%s" \
+puts [format "correlation: %d of %d endpoints within %.0f ps (%.1f %%), %.0f %% required, 95th percentile %.1f ps%s%s" \
     $within $count $window [expr {100.0 * $share}] [expr {100.0 * $required}] $optimism \
+    [expr {$route eq "stage" ? ", the stage's global route" : ", global route again [router_options]"}] \
     [expr {[info exists ::env(RC_FILE)] ? ", estimate RC over $::env(RC_FILE)" : ""}]]
 if {$count < $endpoints || $share < $required} { exit 1 }

@@ -60,7 +60,7 @@ read_spef ${final}_$corner.spef
 set extracted [hold_slacks $endpoints]
 if {[dict size $extracted] < $endpoints} { error "hold_correlation: only [dict size $extracted] hold endpoints" }
 
-reroute_final $block $output/hold_correlation_congestion.rpt
+report_route $block $output/hold_correlation_congestion.rpt
 estimate_parasitics -global_routing
 set targets {}
 foreach endpoint [dict keys $extracted] {

@@ -51,12 +51,33 @@ proc read_guides {block path} {
 
 # The stage's own global route: the guides that detailed route followed are
 # kept on the database, and the estimate times them once the routed wire is
-# dropped from the session.
+# dropped from the session. The detailed router's pin access points are
+# dropped too, since the estimate would place some pins by them in a gcell
+# that the guides do not reach (EST-0026) and leave those pins unrouted.
 proc stage_route {block} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    }
     if {![grt::have_routes]} { error "stage_route: the database holds no global route" }
+}
+
+# The global route that a report times: the stage's own by default, or with
+# ROUTE=reroute the final netlist routed again, with the settings' options or
+# those of ROUTER_OPTIONS.
+proc report_route {block congestion_report} {
+    set route [expr {[info exists ::env(ROUTE)] ? $::env(ROUTE) : "stage"}]
+    if {[info exists ::env(ROUTER_OPTIONS)] && $route ne "reroute"} {
+        error "report_route: ROUTER_OPTIONS needs ROUTE=reroute"
+    }
+    switch -- $route {
+        stage   { stage_route $block }
+        reroute { reroute_final $block $congestion_report }
+        default { error "report_route: ROUTE must be stage or reroute, not $route" }
+    }
+    return $route
 }
