@@ -370,6 +370,17 @@ clock_routes: $(FINAL) $(SPEFS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/clock_routes.tcl > $(REPORTS)/clock_routes.log 2>&1 || (tail -5 $(REPORTS)/clock_routes.log; exit 1)
 	@grep -E "^clock_routes:" $(REPORTS)/clock_routes.log
 
+# The long nets' stage delay error, estimate against extraction, split by
+# physical cause (length, layers and cuts of the global route, capacitance
+# per length, resistance). An analysis.
+.PHONY: stage_cause
+stage_cause: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	REPORT_DIR=$(REPORTS) $(RUN) $(OPENROAD) -exit -no_init flow/report/stage_cause.tcl > $(REPORTS)/stage_cause.log 2>&1 || (tail -5 $(REPORTS)/stage_cause.log; exit 1)
+	$(PYTHON) flow/report/stage_cause.py --extracted $(BUILD_DIR)/final/$(DESIGN)_SS.spef --probe $(REPORTS)/stage_cause \
+	    --report $(REPORTS)/stage_cause.rpt >> $(REPORTS)/stage_cause.log 2>&1 || (tail -5 $(REPORTS)/stage_cause.log; exit 1)
+	@grep -E "^stage_cause:" $(REPORTS)/stage_cause.log | tail -1
+
 # Pin and supply strap tables for the integration notes
 .PHONY: pin_table
 pin_table: $(FINAL)

@@ -261,7 +261,7 @@ dict for {key stage} $stages {
 # Global route of the same netlist
 # ------------------------------------------------------------------------------
 
-reroute_final $block $probe/congestion.rpt
+report_route $block $probe/congestion.rpt
 
 # Guide length by layer (a guide box spans one gcell across its layer) and
 # layer changes by cut layer, named by the routing level below the cut
