@@ -381,6 +381,14 @@ stage_cause: $(FINAL) $(SPEFS)
 	    --report $(REPORTS)/stage_cause.rpt >> $(REPORTS)/stage_cause.log 2>&1 || (tail -5 $(REPORTS)/stage_cause.log; exit 1)
 	@grep -E "^stage_cause:" $(REPORTS)/stage_cause.log | tail -1
 
+# Hold delay cells and the slack they leave, one corner a session, then joined
+.PHONY: delay_cells
+delay_cells: $(FINAL) $(SPEFS)
+	@mkdir -p $(REPORTS)
+	$(foreach corner,$(CORNERS),CORNER=$(corner) $(RUN) $(OPENROAD) -exit -no_init flow/report/delay_cells.tcl > $(REPORTS)/delay_cells_$(corner).log 2>&1 || { tail -5 $(REPORTS)/delay_cells_$(corner).log; exit 1; };)
+	$(OPENROAD) -exit -no_init flow/report/delay_cells.tcl > $(REPORTS)/delay_cells.log 2>&1 || (tail -5 $(REPORTS)/delay_cells.log; exit 1)
+	@grep -E "^delay_cells:" $(REPORTS)/delay_cells.log
+
 # Pin and supply strap tables for the integration notes
 .PHONY: pin_table
 pin_table: $(FINAL)

@@ -80,6 +80,10 @@ set ::cts(clock_rc)             {1.90076e-02 1.63830e-01}
 # detailed router.
 set ::groute(adjustments)       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set ::groute(iterations)        100
+
+# Resistance-aware layer assignment moves the critical nets to the layers of
+# least resistance. It screened better than the default on F13's netlist and routed
+# F14 with a smaller spread of the estimate and more setup and hold slack.
 set ::groute(options)           {-resistance_aware}
 
 # ------------------------------------------------------------------------------
