@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/report/wire_usage.tcl
 source flow/report/reroute.tcl
+source flow/report/tagged_probe.tcl
 
 set output [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$::build/report"}]
 set probe $output/stage_cause
@@ -309,40 +310,8 @@ dict for {key delays} $extracted {
 close $handle
 
 # ------------------------------------------------------------------------------
-# Tagged estimates
+# Kit RC and tagged estimates
 # ------------------------------------------------------------------------------
-
-# The same tags as estimate_fit.tcl, so that its decoding applies: one
-# resistance per layer 1e8 apart, then one per cut layer 1e3 apart, and
-# 0.1 fF/um times the routing level.
-set layers {}
-set cuts {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} { lappend layers [$layer getName] }
-    if {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] in {1 2 3 4 5 6 7}} {
-        lappend cuts [$layer getName]
-    }
-}
-set idle 1e-34
-
-set scene [sta::cmd_scene]
-set handle [open $probe/tags.tsv w]
-puts $handle "# kind\tname\tlevel\tflow_resistance\tflow_capacitance\ttag_resistance\ttag_capacitance"
-foreach layer $layers {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    set resistance [expr {[est::layer_resistance [$tech findLayer $layer] $scene] * 1e-9}]
-    set capacitance [expr {[est::layer_capacitance [$tech findLayer $layer] $scene] * 1e9}]
-    set tag($layer) [expr {1e-26 * pow(1e8, $level - 1)}]
-    set cap($layer) [expr {0.1 * $level}]
-    puts $handle "layer\t$layer\t$level\t$resistance\t$capacitance\t$tag($layer)\t$cap($layer)"
-}
-foreach via $cuts {
-    set level [[[$tech findLayer $via] getLowerLayer] getRoutingLevel]
-    set resistance [expr {[est::layer_resistance [$tech findLayer $via] $scene] * 1e-3}]
-    set tag($via) [expr {1e-9 * pow(1e3, $level - 1)}]
-    puts $handle "via\t$via\t$level\t$resistance\t0\t$tag($via)\t0"
-}
-close $handle
 
 # The kit's RC in kohm/um, fF/um and kohm a cut (extraction takes the cuts'
 # values from it) and the database grid
@@ -355,50 +324,7 @@ dict for {name item} [kit_rc] {
 puts $handle "dbu\tgrid\t$dbu\t0"
 close $handle
 
-foreach kind {wires vias} {
-    foreach layer $layers {
-        set_layer_rc -layer $layer -resistance [expr {$kind eq "wires" ? $tag($layer) : $idle}] \
-            -capacitance $cap($layer)
-    }
-    foreach via $cuts {
-        set_layer_rc -via $via -resistance [expr {$kind eq "vias" ? $tag($via) : $idle}]
-    }
-    estimate_parasitics -global_routing -spef_file $probe/$kind.spef
-}
-
-# ------------------------------------------------------------------------------
-# Pins
-# ------------------------------------------------------------------------------
-
-set handle [open $probe/pins.tsv w]
-puts $handle "# net\tkind\tpin\tdirection\tcapacitance_ff\tmaster"
-set port_cap [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isFiller]} continue
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {![dict exists $port_cap $master/$pin]} {
-            set port [get_lib_pins -quiet */$master/$pin]
-            dict set port_cap $master/$pin [expr {[llength $port] ? [get_property [lindex $port 0] capacitance] : 0.0}]
-        }
-        set direction [expr {[$iterm isOutputSignal] ? "O" : "I"}]
-        puts $handle "$name\t$kind\t[$inst getName]:$pin\t$direction\t[dict get $port_cap $master/$pin]\t$master"
-    }
-    foreach bterm [$net getBTerms] {
-        set direction [expr {[$bterm getIoType] eq "INPUT" ? "O" : "I"}]
-        puts $handle "$name\t$kind\t[$bterm getName]\t$direction\t0.0\tport"
-    }
-}
-close $handle
-
-set handle [open $probe/liberty.txt w]
-puts $handle [join [concat $::platform(liberty,SS) $::platform(macro_lib)] \n]
-close $handle
+write_tagged_probe $block $probe
 
 puts [format "stage_cause: probe of %d stages on %d nets of %.0f um or more (%d in the design) written to %s (left out: %d port drivers, %d clock nets)" \
     [dict size $extracted] [dict size $path_nets] $short_net [dict size $long_nets] $probe $skipped(port) $skipped(clock)]
