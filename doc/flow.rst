@@ -185,8 +185,10 @@ The report targets are ``check_final`` (floorplan, chain and threshold-voltage
 targets on the final database), ``kit_rc``, ``clock_skew``, ``correlation``,
 ``stage_margins``, ``rc_fit``, ``estimate_fit`` with
 ``correlation_estimate_fit``, ``hold_correlation``, ``guide_fidelity``,
-``scan_shift``, ``scan_enable``, ``grid_drop``, ``bank_tracks``,
-``pin_table`` and ``picture``. ``make signoff`` builds
+``router_screen``, ``clock_routes``, ``clock_estimate``, ``stage_cause``,
+``delay_cells``, ``eco_floor``, ``swap_cost``, ``scan_shift``,
+``scan_enable``, ``grid_drop``, ``bank_tracks``, ``pin_table`` and
+``picture``. ``make signoff`` builds
 whatever is out of date to GDS and the views, and runs the sign-off command
 and the project's own scripts (``tests/signoff.sh``).
 
@@ -287,14 +289,18 @@ Placement     10 ps, with the   none            Run F3 lost 20.8 ps on ``core_cl
                                                 50 ps), and the margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
-Global route  30 ps             10 ps           The estimate (the stage-delay fit of run K3) against
-                                                the extraction that sign-off times, on the final
-                                                netlist of run F10 (run Q2): the 95th percentile
-                                                of its setup optimism over the worst 1,000
-                                                endpoints is 28.2 ps, and the largest hold
-                                                optimism at the hold target 8.5 ps at FF (run
-                                                X10). Hold is repaired again after the hold
-                                                buffers are legalized.
+Global route  15 ps             10 ps           The stage's own resistance-aware route, timed by
+                                                the estimate (the stage-delay fit of run K3) on
+                                                the final netlist of run F14 against the
+                                                extraction that sign-off times (run Q11): the
+                                                95th percentile of its setup optimism over the
+                                                worst 1,000 endpoints is 14.4 ps, and every
+                                                endpoint with an estimated slack under 60 ps
+                                                reads 11.4 ps or more pessimistic. The largest
+                                                hold optimism at the hold target is 4.9 ps at FF
+                                                on F14 and 8.8 ps on F13's netlist (run Q7), so
+                                                hold keeps 10 ps. Hold is repaired again after
+                                                the hold buffers are legalized.
 ECO           floor of 40 ps    5 ps            works on the extracted parasitics and swaps cells
                                                 to a slower threshold voltage only, so that no
                                                 wire changes (run F7v); a cell is swapped only
@@ -317,16 +323,16 @@ The losses measured in each full run are listed below, in ps at SS. A negative
 loss is a gain. Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
-========================= ======== ======== ======== ======== ======== ======== ======== ===========
-Step and clock            F1       F3       F4       F5a      F8       F10      F11      Margin now
-========================= ======== ======== ======== ======== ======== ======== ======== ===========
-Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     10
-Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      10
-Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    20
-Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      20
-Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    30
-Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     30
-========================= ======== ======== ======== ======== ======== ======== ======== ===========
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Step and clock            F1       F3       F4       F5a      F8       F10      F11      F15      Margin now
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     -7.3     10
+Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      0.1      10
+Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    1.1      20
+Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      3.2      20
+Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    -21.6    15
+Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     -3.7     15
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
 
 In run F5a placement ended at +11.6 ps on ``core_clk`` and +363.4 ps on
 ``in_clk`` with the added uncertainty, the tree at +14.6 ps and +365.1 ps
@@ -341,7 +347,8 @@ and the final extraction read +32.4 ps, so the estimate's pessimism near the
 critical slack appears as a gain from global route to the final database.
 F10 and F11 had a global-route margin of 25 and 30 ps; F11's larger margin
 took global route to +31.8 ps (F10 +25.9 ps) and the final slack to +42.5 ps
-(F10 +40.8 ps).
+(F10 +40.8 ps). F15, with resistance-aware global route and a margin of
+15 ps, ended global route at +18.9 ps and the final database at +40.5 ps.
 
 6 Correlation record
 ====================
@@ -353,24 +360,26 @@ parasitics and once with global-route estimates, and requires 95% of them
 within 20 ps. ``make hold_correlation`` does the same for the worst 1,000
 hold endpoints at FF. The record is listed below.
 
-==================================== ========== ========== ========== ========== ========== ========== ==========
-Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8     F10, X10   F11, X11
-==================================== ========== ========== ========== ========== ========== ========== ==========
-RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6   K3 on F6   K3 on F6
-Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%      64.7%      68.1%
-Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps    +25.9 ps   +31.8 ps
-Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps   +40.8 ps   +42.5 ps
-Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps   +40.8 ps   +42.5 ps
-Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps   +10.0 ps   +10.0 ps
-Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps    +2.5 ps    +2.3 ps
-==================================== ========== ========== ========== ========== ========== ========== ==========
+==================================== ========== ========== ========== ========== ========== ========== ========== ==========
+Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8     F10, X10   F11, X11   F15, X15
+==================================== ========== ========== ========== ========== ========== ========== ========== ==========
+RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6   K3 on F6   K3 on F6   K3 on F6
+Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%      64.7%      68.1%      65.9%
+Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps    +25.9 ps   +31.8 ps   +18.9 ps
+Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps   +40.8 ps   +42.5 ps   +40.5 ps
+Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps   +40.8 ps   +42.5 ps   +40.5 ps
+Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps   +10.0 ps   +10.0 ps   +10.0 ps
+Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps    +2.5 ps    +2.3 ps    +5.5 ps
+==================================== ========== ========== ========== ========== ========== ========== ========== ==========
 
 The figures from run F5a on come from the current form of the script, which
 routes the final netlist globally and compares it with that netlist's
 extraction. The earlier figures come from its first form, which timed the
 global-route database against the final extraction. Up to F8 the reference
 was the flow's own extraction, which took its cut resistance from the
-estimate; from F10 on it equals the sign-off command's.
+estimate; from F10 on it equals the sign-off command's. From F15 on the
+estimate times the stage's own global route, the guides that detailed route
+followed, in place of a second global route of the final netlist.
 
 With the routed fit of run F1 the estimate stayed pessimistic on most short
 paths: in run X5 (and X6) the differences had a mean of -13.2 ps and a
@@ -407,6 +416,22 @@ gave 64.0%, 74.5% (95th percentile 57.2 ps optimistic) and 62.9%, and none
 moved the per-load spread of the stage delay on the longer nets (5.3 to
 6.4 ps), so the flow keeps K3's fit. The global router of this OpenROAD takes
 no tile size (0.57 um here), so a finer grid could not be tried.
+
+Release 1.3 ("Runs F13 to X15: release 1.3") measured what makes the
+longer nets' stages differ: on the worst paths, each net's coupling
+capacitance per length against the mean of its layers carries 90% of the
+variance of the stage difference (run Q9, ``make stage_cause``), and the
+neighbours that set it are chosen by detailed route, which no per-layer
+estimate sees. The global router's options were screened on F13's netlist
+(run Q6, ``make router_screen``): CUGR (``-use_cugr``) fell to 30.9%, and
+resistance-aware layer assignment (``-resistance_aware``) reached 68.9% with
+a standard deviation of 18.2 ps, against 68.1% and 18.9 ps, so the global
+route stage now uses it. The correlation report used to route the final
+netlist a second time, and that route left 45% of the rotator and selector
+nets' wire off its guides, against 9% for the stage's own; the reports now
+time the stage's own route, the guides that detailed route followed (run
+Q7). On F14's netlist this gave 65.6% with a standard deviation of 13.8 ps
+and a clock term of 3.5 ps (run Q11).
 
 Hold at sign-off read 5.3 ps below the flow in run F1, which set the
 global-route hold margin of 10 ps, and the margin held in runs F5a and F6
@@ -458,6 +483,8 @@ Setting                          Value       Origin
 ``groute(adjustments)``          M2 0.50 to  spare tracks for pin access, checked against
                                  M7 0.15     the blocked tracks of run R1
 ``groute(iterations)``           100         congestion iterations of global route
+``groute(options)``              one flag    ``-resistance_aware`` on every global route
+                                             call, screened in run Q6 and adopted in F14
 ``power(bank_mw)``               3.0 mW      the specification's bank power
 ``power(input_activity)``        0.1         mean input activity of the grid estimate
 ================================ =========== ==============================================

@@ -246,21 +246,22 @@ the first full pass (run F1). A stage meets its margin when its loss to the
 next stage is no larger than the margin.
 
 Global route repairs to margins taken from its estimate's error against the
-extraction that sign-off times. The estimate keeps the stage-delay fit of run
-K3; it was compared with that extraction on the final netlist of run F10 (run
-Q2), and fits of the same netlist by each objective did not do better (runs
-K4 to K6). Setup repairs to the 95th percentile of the estimate's optimism
-over the worst 1,000 setup endpoints, 28.2 ps, so 30 ps. Hold repairs to the
-largest optimism among the endpoints that hold repair leaves at its target
-(estimated slack 10 to 15 ps), 8.5 ps at FF over 882 endpoints of F10
-(``make hold_correlation`` in run X10), so 10 ps.
-Near the critical slack the estimate is pessimistic (all 66 endpoints with an
-estimated slack under 50 ps read 9.7 ps or more below extraction), so the
-setup margin also covers what detailed route and fill change. The hold
-margin covers less on another netlist: on that of run F7 the largest hold
-optimism was 15.9 ps, and on F10's the largest was 24.6 ps; the thinnest
-hold at sign-off, +2.5 ps at FF from ``scan_in[15]`` into a scan input, had
-an estimated slack of 18.9 ps, above the target (run X10). The ECO
+extraction that sign-off times. The global router assigns layers with
+resistance awareness, and the estimate keeps the stage-delay fit of run K3.
+The error is measured on the stage's own route, the guides that detailed
+route followed, timed on the final netlist of run F14 (run Q11). Setup
+repairs to the 95th percentile of the estimate's optimism over the worst
+1,000 setup endpoints, 14.4 ps, so 15 ps. Hold repairs to the largest
+optimism among the endpoints that hold repair leaves at its target
+(estimated slack 10 to 15 ps), 4.9 ps at FF over 926 endpoints of F14 and
+8.8 ps over 897 endpoints of F13's netlist (run Q7), so 10 ps.
+
+Near the critical slack the estimate is pessimistic (all 83 endpoints of F14
+with an estimated slack under 60 ps read 11.4 ps or more below extraction),
+so the setup margin also covers what detailed route and fill change. The
+hold margin covers less on another netlist: on that of run F7 the largest
+hold optimism was 15.9 ps, and on F13's the largest over the worst 1,000
+hold endpoints was 14.9 ps, at an estimated slack above the target. The ECO
 stage therefore repairs hold to 5 ps on the extracted parasitics of the
 routed database, by threshold-voltage swaps that change no wire.
 

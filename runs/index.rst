@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8 and X10 to X12), router markers apart.
+runs X3, X5 to X8, X10 to X12 and X15), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -89,4 +89,16 @@ Q4  Release 1.2           1945f38     analysis  n/a      n/a    n/a    n/a      
 Q5  Release 1.2           99163d1     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
 F12 Release 1.2           1945f38     final     +42.5    +362.6 0.0    +1.8     0    0      7,856 61,019
 X12 Release 1.2           1945f38     sign-off  +42.5    n/a    0.0    +2.3     0    0      7,856 61,019
+F13 Release 1.3           ace7fbd     final     +42.5    +362.6 0.0    +1.8     0    n/a    n/a   n/a
+T6  Release 1.3           755dec8     groute    n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q6  Release 1.3           755dec8     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q7  Release 1.3           3aff6bb     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q8  Release 1.3           3aff6bb     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q9  Release 1.3           f379d56     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q10 Release 1.3           ec8853f     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+T7  Release 1.3           uncommitted groute    +30.2    n/a    0.0    +10.0    0    n/a    n/a   n/a
+F14 Release 1.3           d06beb9     final     +47.7    +362.9 0.0    +6.2     0    n/a    n/a   n/a
+Q11 Release 1.3           3aff6bb     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+F15 Release 1.3           c67b50d     final     +40.5    +363.0 0.0    +5.5     0    0      7,859 61,053
+X15 Release 1.3           c67b50d     sign-off  +40.5    n/a    0.0    +5.5     0    0      7,859 61,053
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
