@@ -20,7 +20,10 @@ F13 rebuilt release 1.2 (commit ace7fbd, the flow of 1945f38) on a new
 machine; its global route (+31.8 ps), ECO (13 swaps, +42.5 ps setup, +1.8 ps
 hold) and correlation (68.1%) equal F12's. Runs Q6 to Q10 and T6, T7 are
 analyses and trials on F13, F14 the full run with the adopted router, Q11
-its analyses, and F15 and X15 the release run.
+its analyses, and F15 and X15 the release run. Commit bf75af6, after the
+release, writes the tagged estimates of ``estimate_fit.tcl`` and
+``stage_cause.tcl`` in one procedure; both reports' probe files on F13 are
+byte for byte those of the release's scripts, and no stage changed.
 
 ==== =========== ==========================================================================
 Run  Commit      What
