@@ -46,7 +46,7 @@ $(SCAN) $(BUILD_DIR)/scan/scan_chains.tsv &: $(STAMPS)/scan.sha $(PLACE)
 	@grep -E "^scan:" $(BUILD_DIR)/scan/scan_stitch.log
 
 cts: $(CTS)
-$(eval $(call content_stamp,cts,scan,flow/cts.tcl))
+$(eval $(call content_stamp,cts,scan,flow/cts.tcl flow/hold.tcl))
 $(CTS) $(CHAINS) &: $(STAMPS)/cts.sha $(SCAN)
 	$(call stage,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
 	@grep -E "^(cts:|core_clk|in_clk)" $(BUILD_DIR)/cts/cts.log

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/hold.tcl
 
 set output $::build/cts
 file mkdir $output
@@ -328,10 +329,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Delay cells are barred from logic and serve hold repair only.
-set delay_cells [lsearch -all -inline -glob $::platform(hold_buffers) HB*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+repair_hold $hold_margin
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/hold.tcl
 
 set output $::build/route
 file mkdir $output
@@ -66,10 +67,7 @@ global_route -end_incremental {*}$::groute(options) -congestion_report_file $out
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-set delay_cells [lsearch -all -inline -glob $::platform(hold_buffers) HB*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+repair_hold $hold_margin
 
 global_route -start_incremental {*}$::groute(options)
 detailed_placement
@@ -79,9 +77,7 @@ global_route -end_incremental {*}$::groute(options) -congestion_report_file $out
 # below the hold margin (scan_in[13] by 11 ps in trial T2), so hold is
 # repaired once more on the legal placement.
 estimate_parasitics -global_routing
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+repair_hold $hold_margin
 
 global_route -start_incremental {*}$::groute(options)
 detailed_placement

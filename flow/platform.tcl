@@ -100,7 +100,13 @@ set dont_use [concat [cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}] \
                      [cells {DFFHQx4 DFFLQx4 DFFASRHQNx1}] \
                      [cells {*x1p* *xp*}]]
 
-set hold_buffers  [cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}]
+# Hold repair's delay cells, largest first, in the flavour that repair
+# takes (the least leaky), and the buffer that repair may resize one of
+# them to for slew. Each repair runs once with each cell, down to the
+# shortfall that the next smaller one covers (flow/hold.tcl); the reason for
+# the list is in doc/flow.rst, "Hold repair".
+set hold_buffers     [list HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R]
+set hold_slew_buffer BUFx2_ASAP7_75t_R
 set clock_buffers [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary \
                         BUFx12f_ASAP7_75t_$primary BUFx16f_ASAP7_75t_$primary \
                         BUFx24_ASAP7_75t_$primary]
@@ -145,6 +151,7 @@ append text [list set ::platform(cell_lefs) $cell_lefs]\n
 append text [list set ::platform(site) asap7sc7p5t]\n
 append text [list set ::platform(dont_use) $dont_use]\n
 append text [list set ::platform(hold_buffers) $hold_buffers]\n
+append text [list set ::platform(hold_slew_buffer) $hold_slew_buffer]\n
 append text [list set ::platform(clock_buffers) $clock_buffers]\n
 append text [list set ::platform(clock_inverters) $clock_inverters]\n
 append text [list set ::platform(tie_high) [list $tie_high H]]\n

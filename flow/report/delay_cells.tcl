@@ -171,7 +171,7 @@ proc through {name kind} {
 
 set handle [open $output/delay_cells_$corner.tsv w]
 puts $handle "# stage $stage corner $corner database $odb parasitics $parasitics"
-puts $handle [join {cell master chain_net position parent hold_slack hold_endpoints own_delay path_delay path_cells
+puts $handle [join {cell master area_um2 chain_net position parent hold_slack hold_endpoints own_delay path_delay path_cells
     endpoint startpoint launch_clock capture_clock setup_slack setup_delay setup_endpoint} \t]
 set untimed 0
 dict for {name master} $cells {
@@ -185,10 +185,82 @@ dict for {name master} $cells {
         set worst [through $name max]
         if {[llength $worst]} { set setup [list [lindex $worst 0] [lindex $worst 2] [lindex $worst 5]] }
     }
-    puts $handle [join [concat [list $name $master] [dict get $chain $name] $hold $setup] \t]
+    set inst_master [[$block findInst $name] getMaster]
+    set area [expr {double([$inst_master getWidth]) * [$inst_master getHeight] / [$block getDefUnits] / [$block getDefUnits]}]
+    puts $handle [join [concat [list $name $master [format %.4f $area]] [dict get $chain $name] $hold $setup] \t]
 }
 close $handle
 puts "delay_cells: $stage $corner, [dict size $cells] delay cells ($untimed without a hold path) written to $output/delay_cells_$corner.tsv"
+
+# ------------------------------------------------------------------------------
+# Endpoints under the hold margin at this corner
+# ------------------------------------------------------------------------------
+
+set under [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 1e-3}] -sort_by_slack \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set handle [open $output/delay_cells_under_$corner.tsv w]
+puts $handle "# stage $stage corner $corner database $odb parasitics $parasitics"
+puts $handle [join {endpoint hold_slack} \t]
+foreach path $under {
+    puts $handle [join [list [plain [get_full_name [get_property $path endpoint]]] [get_property $path slack]] \t]
+}
+close $handle
+puts "delay_cells: $stage $corner, [llength $under] endpoints under the $hold_margin ps hold margin"
+
+# ------------------------------------------------------------------------------
+# Candidate masters on these nets
+# ------------------------------------------------------------------------------
+
+# Each candidate is put in place of every delay cell at once, so that each
+# cell drives the next candidate of its chain, and its own delay is read on
+# its arc: the least of rise and fall of the early (hold) delay and the
+# largest of the late (setup) delay. The cells get their masters back after.
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+# The candidates are taken in the flavour of the delay cells in place, which
+# is the one that repair chose.
+set flavours [dict create]
+dict for {name master} $cells {
+    if {[string match HB* $master]} { dict incr flavours [lindex [split $master _] end] }
+}
+if {![dict size $flavours]} { fail "no HB* delay cell, so no flavour for the candidates" }
+set flavour [lindex [lsort -stride 2 -index 1 -integer -decreasing $flavours] 0]
+set handle [open $output/delay_cells_masters_$corner.tsv w]
+puts $handle "# stage $stage corner $corner database $odb parasitics $parasitics"
+puts $handle [join {master area_um2 cells early_median early_mean late_median late_mean} \t]
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {!$count} { return - }
+    if {$count % 2} { return [lindex $sorted [expr {$count / 2}]] }
+    return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+set original [dict create]
+dict for {name master} $cells { dict set original $name [[$block findInst $name] getMaster] }
+foreach candidate {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    set full ${candidate}_ASAP7_75t_$flavour
+    set master [$db findMaster $full]
+    if {$master eq "NULL"} { fail "$full is not in the libraries" }
+    dict for {name master_name} $cells { [$block findInst $name] swapMaster $master }
+    set early {}
+    set late {}
+    dict for {name master_name} $cells {
+        set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+        if {[llength $edge] != 1} { fail "$name: no single arc from A to Y as $full" }
+        set values [lmap key {delay_min_rise delay_min_fall delay_max_rise delay_max_fall} {
+            number [get_property $edge $key] "$key of $name as $full"
+        }]
+        lappend early [expr {min([lindex $values 0], [lindex $values 1])}]
+        lappend late  [expr {max([lindex $values 2], [lindex $values 3])}]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    puts $handle [join [list $full [format %.4f $area] [llength $early] \
+        {*}[lmap value [list [median $early] [mean $early] [median $late] [mean $late]] { format %.2f $value }]] \t]
+}
+dict for {name master} $original { [$block findInst $name] swapMaster $master }
+close $handle
+puts "delay_cells: $stage $corner, candidate masters timed on the delay cells' nets, written to $output/delay_cells_masters_$corner.tsv"
 
 } else {
 
@@ -215,13 +287,14 @@ foreach corner $corners {
     dict set parasitics_of $corner $parasitics
     foreach line [lrange $lines 2 end] {
         set fields [split $line \t]
-        if {[llength $fields] != 17} { fail "$file: cannot parse '$line'" }
-        set values [lassign $fields name master net position parent]
+        if {[llength $fields] != 18} { fail "$file: cannot parse '$line'" }
+        set values [lassign $fields name master area net position parent]
+        number $area "$file: area of $name"
         foreach key {slack own path launch capture setup setup_delay} index {0 2 3 7 8 9 10} {
             set text [lindex $values $index]
             if {$text ne "-"} { number $text "$file: $key of $name" }
         }
-        set shape [list $master $net $position $parent]
+        set shape [list $master $area $net $position $parent]
         if {[dict exists $figures $name shape] && [dict get $figures $name shape] ne $shape} {
             fail "$name differs between corners"
         }
@@ -230,12 +303,46 @@ foreach corner $corners {
     }
 }
 if {![dict size $figures]} { fail "no delay cell in the corner files" }
+
+# Candidate masters and endpoints under the margin, of the same database
+proc read_table {file columns} {
+    if {![file readable $file]} { fail "$file is missing, so its CORNER run must be run first" }
+    set handle [open $file r]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {![regexp {^# stage (\S+) corner \S+ database (\S+) parasitics} [lindex $lines 0] -> file_stage database]} {
+        fail "$file has no header line"
+    }
+    if {[list $file_stage $database] ne $::source} { fail "$file is of $file_stage $database, not of [join $::source { }]" }
+    set rows {}
+    foreach line [lrange $lines 2 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != $columns} { fail "$file: cannot parse '$line'" }
+        lappend rows $fields
+    }
+    return $rows
+}
+set candidate_of [dict create]
+set candidates {}
+set under_count [dict create]
+foreach corner $corners {
+    set rows [read_table $output/delay_cells_masters_$corner.tsv 7]
+    if {[llength $rows] != 5} { fail "delay_cells_masters_$corner.tsv holds [llength $rows] masters, not 5" }
+    foreach row $rows {
+        lassign $row master area count early_median early_mean late_median late_mean
+        foreach value [list $area $early_median $late_median] { number $value "$master at $corner" }
+        dict set candidate_of $corner $master [dict create area $area early $early_median late $late_median]
+        if {$corner eq "SS"} { lappend candidates $master }
+    }
+    dict set under_count $corner [llength [read_table $output/delay_cells_under_$corner.tsv 2]]
+}
 dict for {name item} $figures {
     foreach corner $corners {
         if {![dict exists $item $corner]} { fail "$name is missing at $corner" }
     }
-    lassign [dict get $item shape] master net position parent
+    lassign [dict get $item shape] master area net position parent
     dict set figures $name master $master
+    dict set figures $name area $area
     dict set figures $name net $net
     dict set figures $name position $position
     dict set figures $name parent $parent
@@ -392,6 +499,36 @@ foreach name [lsort -command slack_order [dict keys $figures]] {
     break
 }
 
+set total_area 0.0
+set all_setup 0.0
+dict for {name item} $figures {
+    set total_area [expr {$total_area + [dict get $item area]}]
+    set all_setup [expr {$all_setup + [setup_cost $item]}]
+}
+
+proc quantile {values q} {
+    set sorted [lsort -real $values]
+    if {![llength $sorted]} { return - }
+    set index [expr {min([llength $sorted] - 1, int(ceil($q * [llength $sorted])) - 1)}]
+    return [format %.1f [lindex $sorted [expr {max(0, $index)}]]]
+}
+
+# Shortfall of each endpoint at each corner without the delay cells
+set shortfall [dict create]
+foreach corner $corners {
+    dict set shortfall $corner {}
+    dict for {name item} $figures {
+        set endpoint [dict get $item $corner endpoint]
+        set slack [dict get $item $corner slack]
+        set path [dict get $item $corner path]
+        if {$endpoint eq "-" || $slack eq "-" || $path eq "-"} continue
+        set short [expr {$hold_margin - ($slack - $path)}]
+        if {![dict exists $shortfall $corner $endpoint] || $short > [dict get $shortfall $corner $endpoint]} {
+            dict set shortfall $corner $endpoint $short
+        }
+    }
+}
+
 set report [open $output/delay_cells.rpt w]
 puts $report "Hold delay cells on the $stage database $database"
 puts $report ""
@@ -409,16 +546,100 @@ puts $report [format "%-32s %d" "Excess, whole" [dict get $classes whole]]
 puts $report [format "%-32s %d" "Excess, in part" [dict get $classes part]]
 puts $report [format "%-32s %d" "Needed at some corner" [dict get $classes needed]]
 puts $report [format "%-32s %d" "Without a hold path" [dict get $classes untimed]]
+puts $report [format "%-32s %.1f um2" "Delay cell area" $total_area]
+puts $report [format "%-32s %.1f ps" "All cells' delay, SS setup" $all_setup]
 puts $report [format "%-32s %.1f ps" "Excess cells' delay, SS setup" $added]
 puts $report [format "%-32s %.1f ps" "  of which could go" $removable]
 puts $report [format "%-32s %s" "Least SS setup slack, excess" \
     [expr {$worst_cell eq "" ? "-" : "$worst_setup ps ($worst_cell)"}]]
+foreach corner $corners {
+    puts $report [format "%-32s %d" "Endpoints under margin, $corner" [dict get $under_count $corner]]
+}
 puts $report ""
 puts $report "A cell is excess when hold at every corner keeps the margin with part of its delay"
 puts $report "(in part) or all of it (whole) taken out, after the shares taken from cells on the"
 puts $report "same paths. Cells are taken worst SS setup slack first. The slack without a delay is"
 puts $report "the slack less that delay, a first-order figure that leaves out the change of load"
-puts $report "and slew. Each delay is the cell's own on the worst path through it."
+puts $report "and slew. Each delay is the cell's own on the worst path through it. A cell's delay"
+puts $report "on SS setup paths is its own delay on the worst SS setup path through it."
+puts $report ""
+
+# ------------------------------------------------------------------------------
+# Candidate masters and the need
+# ------------------------------------------------------------------------------
+
+puts $report "Each candidate master, put in place of every delay cell on these nets, gives the own"
+puts $report "delay below (median over the cells, ps; early = least of rise and fall of the hold"
+puts $report "delay, late = largest of the setup delay), and the early delay per area at FF."
+puts $report ""
+set format "%-22s %8s %9s %9s %9s %9s %9s %9s %10s"
+puts $report [format $format master area_um2 early_SS early_TT early_FF late_SS late_TT late_FF FF_ps/um2]
+foreach candidate $candidates {
+    set area [dict get $candidate_of SS $candidate area]
+    puts $report [format $format $candidate [format %.4f $area] \
+        {*}[lmap corner $corners { format %.1f [dict get $candidate_of $corner $candidate early] }] \
+        {*}[lmap corner $corners { format %.1f [dict get $candidate_of $corner $candidate late] }] \
+        [format %.0f [expr {[dict get $candidate_of FF $candidate early] / $area}]]]
+}
+puts $report ""
+
+puts $report "Shortfall of each endpoint without the delay cells: the hold margin less the least"
+puts $report "slack, over the cells whose worst path at that corner ends there, of that path with"
+puts $report "all its delay cells' delay taken out (first order, as above); ps."
+puts $report ""
+set format "%-6s %9s %7s %7s %7s %7s %7s %7s %7s"
+puts $report [format $format corner endpoints p10 p25 median p75 p90 p99 max]
+foreach corner $corners {
+    set values [lsort -real [dict values [dict get $shortfall $corner]]]
+    set needing [lmap value $values { expr {$value > 0 ? $value : [continue]} }]
+    puts $report [format $format $corner [llength $needing] \
+        {*}[lmap q {0.10 0.25 0.50 0.75 0.90 0.99 1.0} { quantile $needing $q }]]
+}
+puts $report ""
+puts $report "FF shortfall by 5 ps step (endpoints):"
+set bins [dict create]
+foreach value [dict values [dict get $shortfall FF]] {
+    if {$value <= 0} continue
+    set bin [expr {min(12, int(ceil($value / 5.0)))}]
+    dict incr bins $bin
+}
+foreach bin [lsort -integer [dict keys $bins]] {
+    set label [expr {$bin == 12 ? "over 55" : "[expr {($bin - 1) * 5}] to [expr {$bin * 5}]"}]
+    puts $report [format "  %-10s %6d" $label [dict get $bins $bin]]
+}
+puts $report ""
+
+puts $report "A single master for every repair, to first order: each endpoint short at some corner"
+puts $report "gets the fewest cells of that master whose early delay covers its shortfall at every"
+puts $report "corner; the sums count a cell shared by endpoints once for each, and leave out load,"
+puts $report "slew and placement (cells, area in um2, delay beyond the shortfall at FF, late delay"
+puts $report "at SS on the paths, ps)."
+puts $report ""
+set format "%-22s %7s %9s %10s %10s %10s"
+puts $report [format $format master cells area excess_FF median_FF late_SS]
+foreach candidate $candidates {
+    set cells_total 0
+    set excess_ff {}
+    set late_ss 0.0
+    foreach endpoint [dict keys [dict get $shortfall FF]] {
+        set number 0
+        foreach corner $corners {
+            if {![dict exists $shortfall $corner $endpoint]} continue
+            set short [dict get $shortfall $corner $endpoint]
+            if {$short <= 0} continue
+            set number [expr {max($number, int(ceil($short / [dict get $candidate_of $corner $candidate early])))}]
+        }
+        if {!$number} continue
+        incr cells_total $number
+        if {[dict exists $shortfall FF $endpoint] && [dict get $shortfall FF $endpoint] > 0} {
+            lappend excess_ff [expr {$number * [dict get $candidate_of FF $candidate early] - [dict get $shortfall FF $endpoint]}]
+        }
+        set late_ss [expr {$late_ss + $number * [dict get $candidate_of SS $candidate late]}]
+    }
+    puts $report [format $format $candidate $cells_total \
+        [format %.1f [expr {$cells_total * [dict get $candidate_of SS $candidate area]}]] \
+        [format %.1f [tcl::mathop::+ 0.0 {*}$excess_ff]] [quantile $excess_ff 0.5] [format %.1f $late_ss]]
+}
 puts $report ""
 
 # ------------------------------------------------------------------------------
