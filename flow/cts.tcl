@@ -315,6 +315,7 @@ puts "cts: chain links between different clock leaves: $joins_before before, $jo
 # are read again once the trees exist.
 set ::clock_tree_built 1
 read_constraints func
+note_port_references
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/hold.tcl
 
 set output $::build/route
 
@@ -14,6 +15,7 @@ foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liber
 read_db $output/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints func
+note_port_references
 setup_parasitics
 set_propagated_clock [all_clocks]
 read_spef -corner slow $output/5_2_route.spef
@@ -21,6 +23,10 @@ read_spef -corner fast $output/5_2_route.spef
 
 # scan_en is left free in the flow, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
+
+# Input ports' hold is judged at the fast corner as a session of that
+# corner alone judges it (flow/hold.tcl).
+align_port_holds
 
 # ------------------------------------------------------------------------------
 # Settings

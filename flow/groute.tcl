@@ -16,6 +16,7 @@ foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liber
 read_db $::build/cts/4_cts.odb
 set ::clock_tree_built 1
 read_constraints func
+note_port_references
 setup_parasitics
 set_propagated_clock [all_clocks]
 

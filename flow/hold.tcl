@@ -16,7 +16,7 @@
 # only to the slew buffer. Every buffer that was free before is freed again.
 
 # Early delay at FF of each delay cell, the median over the tree stage's
-# delay cells of release 1.3 with each cell in place of them (run S1,
+# delay cells of release 1.3 with each cell in place of them (run Q12,
 # make delay_cells STAGE=cts), ps
 set ::hold_cell_delay [dict create \
     HB4xp67_ASAP7_75t_R 40.2 HB3xp67_ASAP7_75t_R 31.5 \
@@ -31,6 +31,7 @@ proc hold_cell_counts {} {
 }
 
 proc repair_hold {margin} {
+    align_port_holds
     set cells $::platform(hold_buffers)
     set delays {}
     foreach cell $cells {
@@ -72,4 +73,83 @@ proc repair_hold {margin} {
         }
         puts [format "hold: %s to %.1f ps: %s" $cell $target [expr {[llength $added] ? [join $added {, }] : "none added"}]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets at the fast corner as a session of that corner alone sees them
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the register clock pin that at_mean_arrival
+# picks when the constraints are read: the pin nearest the mean arrival at
+# every corner loaded. The reports and sign-off load one corner a session,
+# so at FF they count from the pin nearest the FF mean. The flow's sessions
+# hold the slow and the fast corner, and on trial T8's global route their
+# pin arrived 3.4 ps (core_clk) and 1.2 ps (in_clk) later at FF, so every
+# input port's hold read that much better in the flow than at FF alone, and
+# 32 input paths ended under the margin there. note_port_references, called
+# right after the constraints are read, keeps the pin that a fast corner
+# alone would pick; align_port_holds, called before each hold repair,
+# states each referenced input's minimum delay (0 in the constraints) again
+# against its own pin, less that pin's early fast arrival over the kept pin's.
+# Setup and the slow corner keep the constraints' values. Restating an input
+# delay with its own clock and reference pin is the one change that the
+# constraints' helper allows.
+proc note_port_references {{corner fast}} {
+    if {![array exists ::clock_arrival::chosen]} { error "hold: the constraints picked no reference pin" }
+    array unset ::port_reference
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict exists $means $corner]} { error "hold: no $corner arrivals of $clock" }
+        set mean [dict get $means $corner]
+        set nearest ""
+        set distance 0
+        dict for {pin corners} $pins {
+            set time [dict get $corners $corner]
+            if {$nearest eq "" || abs($time - $mean) < $distance} {
+                set nearest $pin
+                set distance [expr {abs($time - $mean)}]
+            }
+        }
+        set ::port_reference($clock) [list $::clock_arrival::chosen($key) $nearest]
+    }
+}
+
+# Early arrival of a rising clock edge at a pin, which a minimum input delay
+# counts from
+proc early_arrival {pin clock corner} {
+    set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+    set key [list $clock $corner rise]
+    if {![dict exists $edges $key]} { error "hold: no $corner arrival of $clock at [sta::get_full_name $pin]" }
+    return [dict get $edges $key]
+}
+
+proc align_port_holds {{corner fast}} {
+    if {![array exists ::port_reference]} { error "hold: note_port_references was not called after the constraints" }
+    if {![info exists ::clock_arrival::referenced] || ![dict size $::clock_arrival::referenced]} {
+        error "hold: the constraints hold no input delay with a reference pin"
+    }
+    sta::worst_slack_cmd max
+    set offsets [dict create]
+    foreach clock [array names ::port_reference] {
+        lassign $::port_reference($clock) reference alone
+        dict set offsets $clock [sta::time_sta_ui [expr {[early_arrival $reference $clock $corner] - [early_arrival $alone $clock $corner]}]]
+    }
+    set count 0
+    dict for {pin keys} $::clock_arrival::referenced {
+        if {[dict size $keys] != 1} { error "hold: [sta::get_full_name $pin] has [dict size $keys] referenced input delays" }
+        set pointer [lindex [split [lindex [dict keys $keys] 0] ,] 0]
+        set clock ""
+        foreach name [array names ::port_reference] {
+            if {[sta::find_clock $name] eq $pointer} { set clock $name }
+        }
+        if {$clock eq ""} { error "hold: [sta::get_full_name $pin] counts from a clock without a reference pin" }
+        set_input_delay -clock $clock -reference_pin [lindex $::port_reference($clock) 0] \
+            -min [expr {-[dict get $offsets $clock]}] [get_ports [sta::get_full_name $pin]]
+        incr count
+    }
+    dict for {clock offset} $offsets {
+        puts [format "hold: %s inputs' minimum delay %.2f ps, against the pin that %s alone picks" $clock [expr {-$offset}] $corner]
+    }
+    puts "hold: $count referenced input delays restated"
 }
