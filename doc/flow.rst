@@ -79,9 +79,12 @@ Don't use        ``DFFHQx4``, ``DFFLQx4``,          These flops have no scan twi
                  ``DFFASRHQNx1``
 Don't use        ``*x1p*``, ``*xp*``                These sizes are weak at SS and crowd the M1
                                                     pin access.
-Hold buffers     ``BUFx2``, ``HB1xp67`` to          The delay cells are released from the don't-use
-                 ``HB4xp67``                        list only around hold repair (tree and
-                                                    global route) and barred again after it.
+Hold buffers     ``HB4xp67``, ``HB3xp67``,          Each hold repair runs once with each delay
+                 ``HB2xp67``, ``HB1xp67`` of RVT,   cell, largest first, each released from the
+                 largest first, and ``BUFx2`` of    don't-use list alone and barred again after
+                 RVT for slew                       (section 2.4). ``BUFx2`` is free meanwhile only
+                                                    so that repair can resize a weak delay cell for
+                                                    slew.
 Clock cells      ``BUFx4``, ``BUFx8``, ``BUFx12f``, Strong buffers and clock inverters of LVT.
                  ``BUFx16f``, ``BUFx24``,
                  ``CKINVDCx5p33`` to ``CKINVDCx20``
@@ -98,8 +101,9 @@ Fill             ``DECAPx10`` to ``DECAPx1``,       Placed in every flavour at t
                  ``FILLER``, ``FILLERxp5``          each flavour sits on its own implant.
 ================ ================================== ===============================================
 
-All names carry the kit's suffix (``_ASAP7_75t_L``, ``_R`` or ``_SL``), and the
-don't-use and hold lists cover all three flavours. The tree stage names its
+All names carry the kit's suffix (``_ASAP7_75t_L``, ``_R`` or ``_SL``). The
+don't-use list covers all three flavours, and the hold list holds RVT only,
+the flavour that repair takes as the least leaky. The tree stage names its
 own buffers in ``flow/cts.tcl`` (``BUFx12`` and ``BUFx8`` of LVT, with
 ``BUFx12`` at the root) and does not read the clock-cell list, so a new block
 must keep the two in step.
@@ -121,6 +125,97 @@ Supply          M1, M2, M8, M9  Follow-pins on M1 and M2, straps on M8 over the
                                 banks only and on M9 over the whole core. The M9
                                 straps are the block's supply pins.
 =============== =============== ================================================
+
+2.4 Hold repair
+---------------
+
+OpenROAD's hold repair inserts one master a call: of the buffers that it may
+use, in the least leaky flavour, the one with the most early delay per area,
+or a smaller one within 5% of that figure. Given ``BUFx2`` and ``HB1xp67`` to
+``HB4xp67`` together, as up to release 1.3, it always took ``HB4xp67``. The
+choice of the list rests on the figures below, from ``make delay_cells`` with
+``STAGE=cts`` on release 1.3's tree database (run Q12, F15's netlist, the
+placement estimate, one corner a session). Each candidate was put in place of
+all 1,414 delay cells of the tree stage and timed on their nets (medians, ps):
+
+============== ========= ========== ========= ================ ===============
+Master (RVT)   Area um2  Early, FF  Late, SS  FF ps per um2    SS ps per FF ps
+============== ========= ========== ========= ================ ===============
+``BUFx2``      0.0729    14.2       34.0      194              2.39
+``HB1xp67``    0.0583    15.9       37.5      273              2.36
+``HB2xp67``    0.0729    23.4       59.2      321              2.53
+``HB3xp67``    0.0875    31.5       83.2      360              2.64
+``HB4xp67``    0.1021    40.2       108.6     394              2.70
+============== ========= ========== ========= ================ ===============
+
+FF binds: without the delay cells, 1,295 endpoints fall short of the 10 ps
+margin at FF, 1,026 at TT and 652 at SS. The FF shortfall (the margin less
+the slack with all delay cells' delay taken out, first order) has a 10th
+percentile of 3.7 ps, a quartile of 9.7 ps, a median of 22.8 ps, a third
+quartile of 36.9 ps, a 90th percentile of 52.7 ps and a largest value of
+75.9 ps. One ``HB4xp67`` therefore covers three endpoints in four, with a
+median of 23.8 ps to spare.
+
+No single master lowers the area. Giving each short endpoint the fewest cells
+of one master that cover it, to first order, takes 153.7 to 160.2 um2 for any
+of the four delay cells (222.6 um2 for ``BUFx2``): the small cells waste less
+delay but need two or three cells on the longer shortfalls. ``HB1xp67`` alone
+cuts the delay left over at FF from 29.9 to 10.9 ns summed and the SS delay on
+the paths by 39%, for 1% more area. The delay cells taken largest first, each
+down to the shortfall that the next smaller one covers, give 1,558 cells,
+120.9 um2, 8.4 ns left over at FF and 106.3 ns at SS (last row of the report's
+table). The list is therefore ``HB4xp67``, ``HB3xp67``, ``HB2xp67`` and
+``HB1xp67`` of RVT in that order, and ``flow/hold.tcl`` runs each repair once
+for each of them, with that cell alone released: ``HB4xp67`` down to a
+shortfall of 31.5 ps (a hold target of -21.5 ps), ``HB3xp67`` to 23.4 ps,
+``HB2xp67`` to 15.9 ps and ``HB1xp67`` to the margin. These are four calls of
+the tool's own repair, which keeps its setup check on every insertion; no
+pass after repair resizes or removes a cell. ``BUFx2`` of RVT stays free
+during each call so that repair can resize a weak delay cell for slew, and the
+delay-per-area rule never picks it over a delay cell. The same repair serves
+the tree stage and both hold repairs of global route. The ECO stage inserts no
+cell: it swaps threshold voltages only.
+
+With delay cells sized to the need, the endpoints end near the margin, and
+trial T8 showed an old difference between the flow's view and a session of
+one corner. The port budgets count from the register that ``at_mean_arrival``
+picks when the constraints are read, the one nearest the mean arrival at
+every corner loaded. With the slow and the fast corner loaded, that pin
+arrived 3.4 ps (``core_clk``) and 1.2 ps (``in_clk``) later at FF than the pin
+that FF alone picks, so every input port's hold read that much better in the
+flow: all 32 endpoints under 10 ps at FF alone on T8's global route were input
+port paths (``trk_*``, ``pix_*`` and ``scan_in*``), 19 in F15. Before each hold
+repair and in the ECO, ``flow/hold.tcl`` states each referenced input's
+minimum delay again against its own pin, less the early FF arrival of that pin
+over the pin that FF alone picks; on T8's global route the flow's fast view
+then equalled FF alone on all 32 paths. Setup and the slow corner keep the
+constraints' values.
+
+The trials ran the tree and global-route stages from F15's scan database
+(the same netlist and placement) and were judged at global route, at FF one
+corner a session:
+
+================================= ============ ============ ============
+Global route                      F15          T8           T9
+================================= ============ ============ ============
+Delay cells                       1,632        1,900        1,910
+Delay-cell area                   166.0 um2    134.1 um2    134.8 um2
+Summed delay on SS setup paths    196.7 ns     115.3 ns     116.0 ns
+Delay that could go, SS           121.1 ns     34.9 ns      35.6 ns
+Worst setup, SS                   +18.9 ps     +19.0 ps     +19.1 ps
+FF endpoints under 10 ps          19           32           0
+Tree stage / global route         147 / 231 s  146 / 251 s  157 / 279 s
+================================= ============ ============ ============
+
+T8 is the ladder of delay cells alone (commit 0115d01) and T9 adds the port
+budgets at FF (commit 616aecb). The figures are ``make delay_cells`` with
+``STAGE=groute``; the summed delay is each cell's own delay on the worst SS
+setup path through it, and the delay that could go is the part of the excess
+cells' delay that hold at every corner can spare above the margin. T9 met
+both bars for going on to detailed route: no more FF endpoints under the
+margin than F15 and worst setup within 2 ps of F15's. The two stages take 58 s
+longer together, from the three more calls of each repair and the restated
+port budgets.
 
 3 Stages and checkpoints
 ========================

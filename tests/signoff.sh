@@ -68,6 +68,7 @@ step scan_enable_cut make scan_enable_cut
 step window_proof    make window_proof
 step window_cut      make window_proof_cut
 step worst_paths     make worst_paths
+step delay_cells     make delay_cells
 
 echo
 if [ "$failed" -ne 0 ]; then

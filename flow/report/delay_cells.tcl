@@ -613,7 +613,8 @@ puts $report "A single master for every repair, to first order: each endpoint sh
 puts $report "gets the fewest cells of that master whose early delay covers its shortfall at every"
 puts $report "corner; the sums count a cell shared by endpoints once for each, and leave out load,"
 puts $report "slew and placement (cells, area in um2, delay beyond the shortfall at FF, late delay"
-puts $report "at SS on the paths, ps)."
+puts $report "at SS on the paths, ps). The last row takes the platform's delay cells largest first,"
+puts $report "as the flow's repair does, each down to the FF shortfall that the next one covers."
 puts $report ""
 set format "%-22s %7s %9s %10s %10s %10s"
 puts $report [format $format master cells area excess_FF median_FF late_SS]
@@ -640,6 +641,34 @@ foreach candidate $candidates {
         [format %.1f [expr {$cells_total * [dict get $candidate_of SS $candidate area]}]] \
         [format %.1f [tcl::mathop::+ 0.0 {*}$excess_ff]] [quantile $excess_ff 0.5] [format %.1f $late_ss]]
 }
+
+# The flow's repair (flow/hold.tcl): the platform's delay cells largest
+# first, each down to the shortfall that the next smaller one covers, at FF
+# with each cell's early delay here.
+set ladder [lmap cell $::platform(hold_buffers) { expr {[dict exists $candidate_of FF $cell] ? $cell : [fail "$cell is not among the candidates"]} }]
+set cells_total 0
+set area_total 0.0
+set excess_ff {}
+set late_ss 0.0
+dict for {endpoint short} [dict get $shortfall FF] {
+    if {$short <= 0} continue
+    set left $short
+    foreach cell $ladder index [lsearch -all $ladder *] {
+        set next [lindex $ladder [expr {$index + 1}]]
+        set floor [expr {$next eq "" ? 0.0 : [dict get $candidate_of FF $next early]}]
+        set delay [dict get $candidate_of FF $cell early]
+        while {$left > $floor + 1e-9 && ($next ne "" || $left > 0)} {
+            set left [expr {$left - $delay}]
+            incr cells_total
+            set area_total [expr {$area_total + [dict get $candidate_of SS $cell area]}]
+            set late_ss [expr {$late_ss + [dict get $candidate_of SS $cell late]}]
+            if {$next eq "" && $left <= 0} break
+        }
+    }
+    lappend excess_ff [expr {-$left}]
+}
+puts $report [format $format "largest first, FF" $cells_total [format %.1f $area_total] \
+    [format %.1f [tcl::mathop::+ 0.0 {*}$excess_ff]] [quantile $excess_ff 0.5] [format %.1f $late_ss]]
 puts $report ""
 
 # ------------------------------------------------------------------------------
