@@ -25,7 +25,7 @@ of ``flow/settings.tcl`` reruns the flow from the floorplan, and a change of
 ``flow/cts.tcl`` from the clock tree. Dates play no part, and the build
 folder's own path is left out, so a build folder can be moved.
 
-The figures in this document name the run that made them. Runs S1 to X12
+The figures in this document name the run that made them. Runs S1 to X16
 have records in ``runs/`` (table in "Run records"). Release 1.0 is commit
 449a75a (runs F6 and X6), whose final DEF and netlist equal those of the
 closing run F5a byte for byte. Release 1.1 is commit cba42b5, built from an
@@ -34,7 +34,9 @@ global-route margins and the ECO stage of sections 4 and 5. Release 1.2
 is commit 1945f38, built from an empty build folder as runs F12 and X12,
 with the kit's RC kept in every database, the trimmed delay chain of the
 free registers' tree, and the global-route margins and ECO floor derived
-against the extraction that sign-off times.
+against the extraction that sign-off times. Release 1.3 is commit c67b50d
+(runs F15 and X15), with resistance-aware global route. Release 1.4 is
+commit 3d0b510 (runs F16 and X16), with the hold repair of section 2.4.
 
 2 ASAP7 set-up
 ==============
@@ -216,6 +218,12 @@ both bars for going on to detailed route: no more FF endpoints under the
 margin than F15 and worst setup within 2 ps of F15's. The two stages take 58 s
 longer together, from the three more calls of each repair and the restated
 port budgets.
+
+The release run confirms the trials on the final database: ``make
+delay_cells`` in X16 gives 1,910 delay cells of 134.8 um2 (166.0 um2 in X15),
+35.4 ns of delay that hold could spare on SS setup paths (122.0 ns), worst
+setup +42.2 ps at SS (+40.5 ps) and worst hold +4.0 ps at FF (+5.5 ps), from
+the sign-off command ("Runs Q12 to X16: release 1.4").
 
 3 Stages and checkpoints
 ========================
@@ -418,16 +426,16 @@ The losses measured in each full run are listed below, in ps at SS. A negative
 loss is a gain. Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
-Step and clock            F1       F3       F4       F5a      F8       F10      F11      F15      Margin now
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
-Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     -7.3     10
-Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      0.1      10
-Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    1.1      20
-Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      3.2      20
-Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    -21.6    15
-Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     -3.7     15
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ===========
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Step and clock            F1       F3       F4       F5a      F8       F10      F11      F15      F16      Margin now
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     -7.3     -7.3     10
+Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      0.1      -18.4    10
+Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    1.1      0.9      20
+Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      3.2      -5.8     20
+Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    -21.6    -23.1    15
+Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     -3.7     -12.5    15
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
 
 In run F5a placement ended at +11.6 ps on ``core_clk`` and +363.4 ps on
 ``in_clk`` with the added uncertainty, the tree at +14.6 ps and +365.1 ps
@@ -444,6 +452,9 @@ F10 and F11 had a global-route margin of 25 and 30 ps; F11's larger margin
 took global route to +31.8 ps (F10 +25.9 ps) and the final slack to +42.5 ps
 (F10 +40.8 ps). F15, with resistance-aware global route and a margin of
 15 ps, ended global route at +18.9 ps and the final database at +40.5 ps.
+F16, with the delay cells of section 2.4, ended the tree at +381.0 ps on
+``in_clk`` (F15 +362.5 ps), since smaller delay cells sit on its setup paths,
+global route at +19.1 ps and the final database at +42.2 ps on ``core_clk``.
 
 6 Correlation record
 ====================
@@ -455,17 +466,17 @@ parasitics and once with global-route estimates, and requires 95% of them
 within 20 ps. ``make hold_correlation`` does the same for the worst 1,000
 hold endpoints at FF. The record is listed below.
 
-==================================== ========== ========== ========== ========== ========== ========== ========== ==========
-Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8     F10, X10   F11, X11   F15, X15
-==================================== ========== ========== ========== ========== ========== ========== ========== ==========
-RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6   K3 on F6   K3 on F6   K3 on F6
-Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%      64.7%      68.1%      65.9%
-Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps    +25.9 ps   +31.8 ps   +18.9 ps
-Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps   +40.8 ps   +42.5 ps   +40.5 ps
-Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps   +40.8 ps   +42.5 ps   +40.5 ps
-Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps   +10.0 ps   +10.0 ps   +10.0 ps
-Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps    +2.5 ps    +2.3 ps    +5.5 ps
-==================================== ========== ========== ========== ========== ========== ========== ========== ==========
+==================================== ========== ========== ========== ========== ========== ========== ========== ========== ==========
+Item                                 F1, X1     F3, X3     F4, X4     F5a, X5    F8, X8     F10, X10   F11, X11   F15, X15   F16, X16
+==================================== ========== ========== ========== ========== ========== ========== ========== ========== ==========
+RC used by the estimates             kit        fit of F1  fit of F1  fit of F1  K3 on F6   K3 on F6   K3 on F6   K3 on F6   K3 on F6
+Endpoints within 20 ps               33.3%      47.5%      43.5%      53.2%      57.8%      64.7%      68.1%      65.9%      60.7%
+Global-route WNS, ``core_clk``       -4.6 ps    +20.8 ps   +12.3 ps   +10.9 ps   +8.3 ps    +25.9 ps   +31.8 ps   +18.9 ps   +19.1 ps
+Extracted WNS, ``core_clk`` (flow)   +30.7 ps   +23.4 ps   +23.0 ps   +9.6 ps    +32.4 ps   +40.8 ps   +42.5 ps   +40.5 ps   +42.2 ps
+Sign-off setup WNS, SS               +30.7 ps   +25.3 ps   +24.7 ps   +11.1 ps   +15.5 ps   +40.8 ps   +42.5 ps   +40.5 ps   +42.2 ps
+Flow hold after global route         +2.3 ps    +6.9 ps    +9.8 ps    +9.9 ps    +10.0 ps   +10.0 ps   +10.0 ps   +10.0 ps   +10.0 ps
+Sign-off hold WNS, FF                -3.0 ps    +5.4 ps    -0.8 ps    +1.2 ps    +5.0 ps    +2.5 ps    +2.3 ps    +5.5 ps    +4.0 ps
+==================================== ========== ========== ========== ========== ========== ========== ========== ========== ==========
 
 The figures from run F5a on come from the current form of the script, which
 routes the final netlist globally and compares it with that netlist's
@@ -475,6 +486,10 @@ was the flow's own extraction, which took its cut resistance from the
 estimate; from F10 on it equals the sign-off command's. From F15 on the
 estimate times the stage's own global route, the guides that detailed route
 followed, in place of a second global route of the final netlist.
+In X16 the sign-off hold WNS at FF (+4.0 ps, an input port path) lies
+below the flow's (+5.6 ps): the command picks the port budgets' reference
+pin with the extraction loaded, the flow's reports before any parasitics
+("Runs Q12 to X16: release 1.4", section 4).
 
 With the routed fit of run F1 the estimate stayed pessimistic on most short
 paths: in run X5 (and X6) the differences had a mean of -13.2 ps and a

@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8, X10 to X12 and X15), router markers apart.
+runs X3, X5 to X8, X10 to X12, X15 and X16), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -101,4 +101,9 @@ F14 Release 1.3           d06beb9     final     +47.7    +362.9 0.0    +6.2     
 Q11 Release 1.3           3aff6bb     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
 F15 Release 1.3           c67b50d     final     +40.5    +363.0 0.0    +5.5     0    0      7,859 61,053
 X15 Release 1.3           c67b50d     sign-off  +40.5    n/a    0.0    +5.5     0    0      7,859 61,053
+Q12 Release 1.4           3d0b510     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+T8  Release 1.4           0115d01     groute    +19.0    +386.8 0.0    +10.0    0    n/a    n/a   n/a
+T9  Release 1.4           616aecb     groute    +19.1    +386.8 0.0    +10.0    0    n/a    n/a   n/a
+F16 Release 1.4           3d0b510     final     +42.2    +399.3 0.0    +5.6     0    0      7,827 61,326
+X16 Release 1.4           3d0b510     sign-off  +42.2    n/a    0.0    +4.0     0    0      7,827 61,326
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

@@ -1,16 +1,16 @@
 name,figure,value
 stripe_splitter,bench_row_cycles,342
 stripe_splitter,bench_track_latency,12
-stripe_splitter,cell_area_um2,7859.28
+stripe_splitter,cell_area_um2,7827.43
 stripe_splitter,core_area_um2,19782.1
 stripe_splitter,die_area_um2,21041.9
 stripe_splitter,excepted_endpoints,472
 stripe_splitter,exceptions,8
-stripe_splitter,hold_slack_ns,0.005523
+stripe_splitter,hold_slack_ns,0.004029
 stripe_splitter,max_delays_ns,1
 stripe_splitter,period_ns,1
-stripe_splitter,power_mw,82.788
-stripe_splitter,setup_slack_ns,0.040518
+stripe_splitter,power_mw,82.7688
+stripe_splitter,setup_slack_ns,0.042236
 stripe_splitter,synth_cells,57948
 stripe_splitter,timed_endpoints,23328
-stripe_splitter,wire_length_um,407937
+stripe_splitter,wire_length_um,406592

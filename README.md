@@ -12,73 +12,94 @@ bilinear interpolation, sending 4-bit gray levels to the blanking-plate
 serializer. It is hardened flat in ASAP7 by the project's own Yosys and
 OpenROAD flow, with full scan in 16 chains and two clock trees.
 
-The picture shows the final database of run F15 (release 1.3, commit
-c67b50d), drawn by `make picture`: banks in black, RVT cells in blue, LVT in
+The picture shows the final database of run F16 (release 1.4, commit
+3d0b510), drawn by `make picture`: banks in black, RVT cells in blue, LVT in
 orange, SLVT in red, clock cells in green and hold delay cells in violet.
 
-![Layout of run F15](doc/layout.png)
+![Layout of run F16](doc/layout.png)
 
 ## Status
 
-Release 1.3 is commit c67b50d. One `make signoff` from a clean checkout of
-that commit into an empty `build/`, beside the locked limits (flow run F15,
-sign-off run X15), gave SIGNOFF PASS with 28 checks, the lock included; 23
-of the 24 steps of `make signoff` passed, and the global-route correlation
-failed (65.9% against the project's 95%). The block passes the sign-off
-command, and the flow's timing agrees with the command's: the flow's SS
-extraction equals the command's below the header, and the flow's final
-worst setup (+40.5 ps) and FF hold (+5.5 ps) are the command's. The block is
-**not signed off** while the correlation target stays open. The record is
-"Runs F13 to X15: release 1.3" in `runs/`.
+Release 1.4 is commit 3d0b510. One `make signoff` from a clean checkout of
+that commit into an empty `build/`, beside the locked limits and the locked
+bench (flow run F16, sign-off run X16), gave SIGNOFF PASS with 28 checks, the
+lock included; 24 of the 25 steps of `make signoff` passed, and the
+global-route correlation failed (60.7% against the project's 95%). The block
+passes the sign-off command. The flow's SS extraction equals the command's
+below the header and the flow's final worst setup (+42.2 ps) is the
+command's; the command reads FF hold 1.6 ps lower (+4.0 against +5.6 ps), on
+an input port path whose reference pin it picks with the extraction loaded.
+The block is **not signed off** while the correlation target stays open.
+The record is "Runs Q12 to X16: release 1.4" in `runs/`.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X15 |
-| Flow's extraction equal to the command's | closed | SS SPEF equal below the header | X15 |
-| Flow's final setup and FF hold against the command's | closed | +40.5 and +5.5 ps in both | X15 |
+| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X16 |
+| Flow's extraction equal to the command's | closed | SS SPEF equal below the header | X16 |
+| Flow's final setup against the command's | closed | +42.2 ps in both | X16 |
+| Flow's final FF hold against the command's | open | +5.6 against +4.0 ps; cause: the reference pin of the port budgets is picked before the extraction in the flow, after it in the command | X16 |
 | Global router | closed | FastRoute with `-resistance_aware`, screened against the default and CUGR | Q6, F14 |
-| Global-route margins | closed | 15 ps setup, 10 ps hold, derived on the stage's own route | Q11, checked on X15 |
-| Clock term of the correlation | closed | standard deviation 3.6 ps (10.6 ps in release 1.2) | X15 |
-| Steps of `make signoff` | open | 23 of 24 passed, the correlation failed | X15 |
-| Correlation, worst 1,000 endpoints | open | 65.9% against 95%; standard deviation 13.1 ps; cause: coupling to neighbours (90% of the long nets' stage spread) | X15, Q9 |
-| Delay cells that hold no longer needs | open | 1,493 of 1,632 excess, cause found (one repair master), fix not adopted | Q10, T7 |
-| Hold at FF | closed | +5.5 ps (+2.3 ps in release 1.2) | X15 |
-| Clock pin slew at TT | closed | 24.1 ps against 60 ps (57.5 ps in release 1.2) | X15 |
+| Global-route margins | closed | 15 ps setup, 10 ps hold, derived on the stage's own route | Q11, checked on X15 and X16 |
+| Clock term of the correlation | closed | standard deviation 3.7 ps (10.6 ps in release 1.2) | X16 |
+| Steps of `make signoff` | open | 24 of 25 passed, the correlation failed | X16 |
+| Correlation, worst 1,000 endpoints | open | 60.7% against 95% (65.9% in release 1.3); standard deviation 14.7 ps; cause: coupling to neighbours (90% of the long nets' stage spread) | X16, Q9 |
+| Delay cells that hold no longer needs | closed | delay-cell area 134.8 um2 (166.0 in release 1.3), delay that hold could spare on SS setup paths 35.4 ns (122.0), worst setup +42.2 ps (+40.5); repair by delay cells largest first | X16, Q12 |
+| Hold at FF | closed | +4.0 ps (+5.5 ps in release 1.3) | X16 |
+| Clock pin slew at TT | closed | 24.6 ps against 60 ps (57.5 ps in release 1.2) | X16 |
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-run X15 (commit c67b50d, release 1.3).
+run X16 (commit 3d0b510, release 1.4).
 
 | Target | Limit | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X15 | c67b50d |
-| Track latency | at most 15 cycles | 12 | X15 | c67b50d |
-| Row of 4,096 beams | at most 342 cycles | 342 | X15 | c67b50d |
-| Line and branch coverage | 90% | 100%, 100% | X15 | c67b50d |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X15 | c67b50d |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +40.5 ps | X15 | c67b50d |
-| Hold, both modes, SS and FF | 0 ps | +20.2 ps (SS), +5.5 ps (FF) | X15 | c67b50d |
-| Clock pin slew at TT | at most 60 ps | 24.1 ps | X15 | c67b50d |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X15 | c67b50d |
-| Static IR drop | at most 2.5% | 1.09% (7.7 mV) | X15 | c67b50d |
-| Die area | at most 21,100 um2 | 21,042 um2 | X15 | c67b50d |
-| Utilization (cells, taps, banks) | 52% | 51.6% | X15 | c67b50d |
-| SLVT share | at most 32% | 23.1% | X15 | c67b50d |
-| Scan | 16 chains, one domain each | 16 chains, shift passes | X15 | c67b50d |
-| Four-state reset run | no unknown control output | pass | X15 | c67b50d |
-| Stage margins | each loss within its stage's margin | pass | X15 | c67b50d |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 65.9% (open) | X15 | c67b50d |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X16 | 3d0b510 |
+| Track latency | at most 15 cycles | 12 | X16 | 3d0b510 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X16 | 3d0b510 |
+| Line and branch coverage | 90% | 100%, 100% | X16 | 3d0b510 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X16 | 3d0b510 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +42.2 ps | X16 | 3d0b510 |
+| Hold, both modes, SS and FF | 0 ps | +17.7 ps (SS), +4.0 ps (FF) | X16 | 3d0b510 |
+| Clock pin slew at TT | at most 60 ps | 24.6 ps | X16 | 3d0b510 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X16 | 3d0b510 |
+| Static IR drop | at most 2.5% | 1.11% (7.8 mV) | X16 | 3d0b510 |
+| Die area | at most 21,100 um2 | 21,042 um2 | X16 | 3d0b510 |
+| Utilization (cells, taps, banks) | 52% | 51.4% | X16 | 3d0b510 |
+| SLVT share | at most 32% | 23.0% | X16 | 3d0b510 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | X16 | 3d0b510 |
+| Four-state reset run | no unknown control output | pass | X16 | 3d0b510 |
+| Stage margins | each loss within its stage's margin | pass | X16 | 3d0b510 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 60.7% (open) | X16 | 3d0b510 |
 
-Power at the workload's activity is 82.8 mW (run X15). Power, the drop and
-the figures on the banks rest on their typical-only view and are estimates.
-In run X15 the DRC deck's 26,222 markers lie in 16 rules that stock blocks
-break too.
+Power at the workload's activity is 82.8 mW, 1.2 mW of it leakage (run
+X16). Power, the drop and the figures on the banks rest on their
+typical-only view and are estimates. In run X16 the DRC deck's 26,109
+markers lie in 16 rules that stock blocks break too.
 
-Release 1.3 is compared with release 1.2 below, release 1.2 with 1.1 after
-it, and release 1.1 with 1.0 last. Release 1.2's correlation figures come
-from a second global route of the final netlist, release 1.3's from the
-stage's own route.
+Release 1.4 is compared with release 1.3 below, release 1.3 with 1.2 after
+it, then release 1.2 with 1.1, and release 1.1 with 1.0 last. Release 1.2's
+correlation figures come from a second global route of the final netlist,
+those from release 1.3 on from the stage's own route. The delay-cell
+figures are `make delay_cells` on the final database (release 1.3: run Q12);
+the excess delay is what hold at every corner could spare of the excess
+cells' delay on SS setup paths.
+
+| Item | 1.3 (X15) | 1.4 (X16) |
+| --- | --- | --- |
+| Sign-off command | SIGNOFF PASS, 28 | SIGNOFF PASS, 28 |
+| Delay cells | 1,632 (1,611 `HB4xp67`) | 1,910 (374 `HB4xp67`, 117 `HB3xp67`, 248 `HB2xp67`, 1,171 `HB1xp67`) |
+| Delay-cell area | 166.0 um2 | 134.8 um2 |
+| Excess delay cells (whole), excess delay | 1,493 (97), 122.0 ns | 1,420 (39), 35.4 ns |
+| Placed cells, cell area, utilization | 61,053, 7,859.3 um2, 51.6% | 61,326, 7,827.4 um2, 51.4% |
+| Power, leakage | 82.79 mW, 1.212 mW | 82.77 mW, 1.212 mW |
+| Setup at SS, TT, FF | +40.5, +216.6, +295.8 ps | +42.2, +216.4, +294.1 ps |
+| Hold at SS, TT, FF | +20.2, +13.4, +5.5 ps | +17.7, +11.2, +4.0 ps |
+| FF hold endpoints within 5 ps | 0 | 1 (`scan_in[6]`, +4.0 ps) |
+| Clock pin slew at TT | 24.1 ps | 24.6 ps |
+| Static IR drop | 1.09% | 1.11% |
+| Detailed route, time and peak memory | 43.2 min, 24.0 GB | 43.2 min, 23.0 GB |
+| Correlation, all | 65.9% (mean -13.1, std 13.1 ps) | 60.7% (mean -13.0, std 14.7 ps) |
 
 | Item | 1.2 (X12) | 1.3 (X15) |
 | --- | --- | --- |
@@ -185,7 +206,9 @@ resistance-aware FastRoute, `make clock_routes` compares each clock net's
 routed wire with its guides and its delays with both estimates, `make
 stage_cause` splits the longer nets' stage error by physical cause, and
 `make delay_cells` lists the hold delay cells and the slack each leaves at
-SS, TT and FF. The reports time the stage's own global route (the guides
+SS, TT and FF, times each candidate delay cell in their place, and gives the
+endpoints under the hold margin and the shortfall without the cells
+(`STAGE=cts` or `groute` reads that stage's database on its estimate). The reports time the stage's own global route (the guides
 that detailed route followed) unless `ROUTE=reroute` is given. None of these
 changes the flow.
 `make signoff` builds to GDS whatever is out of date (from an empty `build/`
@@ -197,11 +220,45 @@ of mutant 103, the floorplan, scan chain and SLVT targets on the final
 database, the kit's RC in the final database (with a copy that must fail),
 clock skew, the global-route setup and hold correlations, the ECO's reading
 against the final extraction (`make eco_floor`, with a copy that must fail),
-the guide report, the stage margins, the RC fit and the worst paths.
-`build/` is the output folder. In the release run, `make signoff` took 96
-minutes from an empty `build/` on 15 cores, with the flow on 8 threads and
-other runs sharing the machine for part of the time, and detailed routing
-took 43 minutes and peaked at 24.0 GB (run F15).
+the guide report, the stage margins, the RC fit, the worst paths and the
+delay cells. `build/` is the output folder. In the release run, `make
+signoff` took 109 minutes from an empty `build/` on 15 cores, with the flow
+on 8 threads and the CI run sharing the machine up to global route, and
+detailed routing took 43 minutes and peaked at 23.0 GB (run F16).
+
+## Release 1.4
+
+Release 1.4 is commit 3d0b510. Its figures come from one `make signoff` on
+a clean checkout of that commit into an empty `build/`, beside the locked
+limits and the locked bench (flow run F16, sign-off run X16); the record is
+"Runs Q12 to X16: release 1.4". The RTL is that of commit 1832f7c, and the
+bench and constraints are release 1.3's. Against release 1.3 the flow
+changed in hold repair alone:
+
+- Each hold repair (the tree stage, global route and its second pass) runs
+  once with each delay cell, `HB4xp67`, `HB3xp67`, `HB2xp67` and `HB1xp67`
+  of RVT, largest first, each down to the shortfall that the next smaller
+  one covers (`flow/hold.tcl`). OpenROAD's repair inserts one master a call,
+  the one with the most delay per area, and given all four it always took
+  `HB4xp67` (about 40 ps at FF where the median shortfall was 23 ps). Any
+  single master leaves about the same area to first order; the ladder cut
+  the delay-cell area from 166.0 to 134.8 um2 and the delay that hold could
+  spare on SS setup paths from 122.0 to 35.4 ns, with worst setup at SS
+  +42.2 ps (+40.5 ps). The reason for the list is in "Stripe splitter: flow
+  hand-over", section 2.4.
+- The flow's view of the input ports' hold at FF is that of a session of FF
+  alone. With two corners loaded, the register from which the port budgets
+  count arrived 3.4 ps later at FF on `core_clk`, so input paths read that
+  much better in the flow; with delay cells sized to the need, 32 of them
+  then ended under the 10 ps margin at FF alone (trial T8), and none with
+  the fix (T9).
+
+What stays open: the correlation (60.7%, run X16; release 1.3's row and
+cause stay in `signoff/pending`), and the difference between the flow's and
+the command's FF hold on input ports (+5.6 against +4.0 ps), since the
+command picks the port budgets' reference pin with the extraction loaded
+and the flow before any parasitics; read with the extraction first, the
+flow's report gives the command's +4.0 ps (a probe in the record).
 
 ## Release 1.3
 
@@ -229,7 +286,8 @@ with its cause: a long net's coupling capacitance to its neighbours, set by
 detailed route, carries 90% of the spread of the stage delays on the worst
 paths (run Q9), and no per-layer estimate sees it. The hold delay cells that
 are larger than their paths need (one repair master, `HB4xp67`) are traced
-but not yet resized; the trial is in the record.
+but not yet resized in this release; release 1.4 repairs with them largest
+first.
 
 ## Release 1.2
 
