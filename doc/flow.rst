@@ -84,9 +84,9 @@ Don't use        ``*x1p*``, ``*xp*``                These sizes are weak at SS a
 Hold buffers     ``HB4xp67``, ``HB3xp67``,          Each hold repair runs once with each delay
                  ``HB2xp67``, ``HB1xp67`` of RVT,   cell, largest first, each released from the
                  largest first, and ``BUFx2`` of    don't-use list alone and barred again after
-                 RVT for slew                       (section 2.4). ``BUFx2`` is free meanwhile only
-                                                    so that repair can resize a weak delay cell for
-                                                    slew.
+                 RVT for slew                       (section 2.4). During each call ``BUFx2`` is
+                                                    the only other buffer free, so that repair can
+                                                    resize a weak delay cell for slew.
 Clock cells      ``BUFx4``, ``BUFx8``, ``BUFx12f``, Strong buffers and clock inverters of LVT.
                  ``BUFx16f``, ``BUFx24``,
                  ``CKINVDCx5p33`` to ``CKINVDCx20``
