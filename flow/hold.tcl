@@ -93,7 +93,7 @@ proc repair_hold {margin} {
 # against its own pin, less that pin's early fast arrival over the kept pin's.
 # Setup and the slow corner keep the constraints' values. Restating an input
 # delay with its own clock and reference pin is the one change that the
-# constraints' helper allows.
+# procedures of the sign-off command's sdc.tcl allow.
 proc note_port_references {{corner fast}} {
     if {![array exists ::clock_arrival::chosen]} { error "hold: the constraints picked no reference pin" }
     array unset ::port_reference
