@@ -27,8 +27,9 @@ lock included; 24 of the 25 steps of `make signoff` passed, and the
 global-route correlation failed (60.7% against the project's 95%). The block
 passes the sign-off command. The flow's SS extraction equals the command's
 below the header and the flow's final worst setup (+42.2 ps) is the
-command's; the command reads FF hold 1.6 ps lower (+4.0 against +5.6 ps), on
-an input port path whose reference pin it picks with the extraction loaded.
+command's. The command's worst FF hold, +4.0 ps, is on an input port path
+that the flow's report reads at +6.2 ps (the flow's worst is +5.6 ps): the
+command picks the port budgets' reference pin with the extraction loaded.
 The block is **not signed off** while the correlation target stays open.
 The record is "Runs Q12 to X16: release 1.4" in `runs/`.
 
