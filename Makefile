@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CONFIG   = signoff/stripe_splitter.toml
+CONFIG   = signoff/$(LEVEL).toml
 
 include flow.mk
 -include flow/back.mk

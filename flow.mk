@@ -3,19 +3,37 @@
 # ==============================================================================
 
 THREADS   ?= 8
-BUILD_DIR ?= build
+LEVEL     ?= stripe_splitter
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
 
-export THREADS BUILD_DIR RTL_FILES
+# Levels: the 12-lane block in build/, the 16-lane derivative in a folder
+# of its own, each with its own settings file
+LEVELS                        = stripe_splitter stripe_splitter_16
+SETTINGS_stripe_splitter      = flow/settings.tcl
+SETTINGS_stripe_splitter_16   = flow/settings_16.tcl
+BUILD_stripe_splitter         = build
+BUILD_stripe_splitter_16      = build/stripe_splitter_16
+DESIGN_FILE_stripe_splitter   = design.json
+DESIGN_FILE_stripe_splitter_16 = designs/stripe_splitter_16.json
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+BUILD_DIR     ?= $(BUILD_$(LEVEL))
+SETTINGS_FILE  = $(SETTINGS_$(LEVEL))
+DESIGN_FILE    = $(DESIGN_FILE_$(LEVEL))
+LEVEL_FILES    = $(filter-out flow/settings.tcl,$(SETTINGS_FILE))
+
+export THREADS BUILD_DIR RTL_FILES SETTINGS_FILE
 
 PLATFORM   = $(BUILD_DIR)/platform/platform.tcl
 SYNTH      = $(BUILD_DIR)/synth/stripe_splitter.v
 FLOORPLAN  = $(BUILD_DIR)/floorplan/2_floorplan.odb
 GPLACE     = $(BUILD_DIR)/place/3_gplace.odb
 PLACE      = $(BUILD_DIR)/place/3_place.odb
-SETTINGS   = flow/settings.tcl flow/common.tcl flow/rc_fit.tcl
+SETTINGS   = $(LEVEL_FILES) flow/settings.tcl flow/common.tcl flow/rc_fit.tcl
 SDC        = $(wildcard constraints/*.sdc)
 SHELL      = /bin/bash
 RUN        = /usr/bin/time -f "%e s elapsed, %M kB peak"
@@ -57,7 +75,7 @@ $(PLATFORM): platform
 # ------------------------------------------------------------------------------
 
 synth: $(SYNTH)
-$(eval $(call content_stamp,synth,,flow/synth.tcl $(RTL_FILES) $(PLATFORM_FILES)))
+$(eval $(call content_stamp,synth,,flow/synth.tcl $(LEVEL_FILES) $(RTL_FILES) $(PLATFORM_FILES)))
 $(SYNTH): $(STAMPS)/synth.sha | platform
 	@mkdir -p $(BUILD_DIR)/synth
 	$(RUN) $(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth/synth.log; exit 1)

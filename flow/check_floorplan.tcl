@@ -2,7 +2,7 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ==============================================================================
 
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS_FILE)] ? $::env(SETTINGS_FILE) : "flow/settings.tcl"}]
 
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::build/place/3_place.odb"}]
 read_db $odb

@@ -2,7 +2,7 @@
 # common.tcl : shared set-up, checks and procedures for OpenROAD
 # ==============================================================================
 
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS_FILE)] ? $::env(SETTINGS_FILE) : "flow/settings.tcl"}]
 set_thread_count $::threads
 
 proc read_libraries {} {

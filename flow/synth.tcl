@@ -2,7 +2,7 @@
 # synth.tcl : Yosys synthesis of stripe_splitter
 # ==============================================================================
 
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS_FILE)] ? $::env(SETTINGS_FILE) : "flow/settings.tcl"}]
 yosys -import
 
 set output   $::build/synth
@@ -45,7 +45,8 @@ foreach file $rtl {
     }
 }
 
-read_slang -j $::threads --top $::design --keep-hierarchy {*}$sources
+set defines [concat {*}[lmap define $::synth(defines) {list -D $define}]]
+read_slang -j $::threads --top $::design --keep-hierarchy {*}$defines {*}$sources
 hierarchy -check -top $::design
 
 # ------------------------------------------------------------------------------

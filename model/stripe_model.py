@@ -32,13 +32,14 @@ class CaseError(Exception):
 
 
 def design_lanes(path=TOP_RTL):
-    """Default of parameter LANES of the top module."""
+    """Default lane count of the top module, from its SPLITTER_LANES define."""
     text = re.sub(r"//[^\n]*", "", Path(path).read_text())
     header = re.search(r"\bmodule\s+stripe_splitter\s*#\s*\((.*?)\)\s*\(", text, re.DOTALL)
-    found = header and re.search(r"\bparameter\s+int\s+LANES\s*=\s*(\d+)\b", header.group(1))
-    if not found:
-        raise SystemExit(f"{path}: no 'parameter int LANES = N' in module stripe_splitter")
-    lanes = int(found.group(1))
+    found = header and re.search(r"\bparameter\s+int\s+LANES\s*=\s*`SPLITTER_LANES\b", header.group(1))
+    default = re.search(r"`define\s+SPLITTER_LANES\s+(\d+)\b", text)
+    if not found or not default:
+        raise SystemExit(f"{path}: no 'parameter int LANES = `SPLITTER_LANES' with a default define")
+    lanes = int(default.group(1))
     if not 12 <= lanes <= 16:
         raise SystemExit(f"{path}: LANES = {lanes} is outside 12 to 16")
     return lanes

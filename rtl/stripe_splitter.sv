@@ -2,8 +2,14 @@
 // stripe_splitter.sv : rasterizer slice top level
 // ============================================================================
 
+// The bench cannot set a parameter, so a derivative sets the lane count by
+// this define.
+`ifndef SPLITTER_LANES
+`define SPLITTER_LANES 12
+`endif
+
 module stripe_splitter #(
-    parameter int LANES = 12
+    parameter int LANES = `SPLITTER_LANES
 ) (
     // ingress
     input  logic         in_clk,

@@ -2,7 +2,7 @@
 # stage_margins.tcl : setup slack lost between stages against margins
 # ==============================================================================
 
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS_FILE)] ? $::env(SETTINGS_FILE) : "flow/settings.tcl"}]
 
 # Each stage's report holds the worst slack by clock, and the stages that
 # repair to a margin add a line with it.
