@@ -36,14 +36,16 @@ check-cases:
 # ------------------------------------------------------------------------------
 
 fourstate:
-	$(PYTHON) tests/fourstate/fourstate.py --work $(BUILD_DIR)/fourstate
+	$(PYTHON) tests/fourstate/fourstate.py --design $(DESIGN_FILE) --work $(BUILD_DIR)/fourstate
 
 # A copy of the RTL whose trk_error flop has lost its reset must fail.
 fourstate_cut:
 	rm -rf $(BUILD_DIR)/fourstate_cut && mkdir -p $(BUILD_DIR)/fourstate_cut
-	cp -r design.json rtl $(BUILD_DIR)/fourstate_cut/
+	mkdir -p $(BUILD_DIR)/fourstate_cut/$(dir $(DESIGN_FILE))
+	cp -r rtl $(BUILD_DIR)/fourstate_cut/
+	cp $(DESIGN_FILE) $(BUILD_DIR)/fourstate_cut/$(DESIGN_FILE)
 	sed -i "s/trk_error <= 1'b0;/trk_error <= trk_error;/" $(BUILD_DIR)/fourstate_cut/rtl/track_control.sv
-	$(PYTHON) tests/fourstate/fourstate.py --root $(BUILD_DIR)/fourstate_cut --work $(BUILD_DIR)/fourstate_cut/work \
+	$(PYTHON) tests/fourstate/fourstate.py --root $(BUILD_DIR)/fourstate_cut --design $(DESIGN_FILE) --work $(BUILD_DIR)/fourstate_cut/work \
 	    > $(BUILD_DIR)/fourstate_cut/fourstate.log; test $$? -eq 1
 	grep "^fourstate: trk_error unknown" $(BUILD_DIR)/fourstate_cut/fourstate.log
 
@@ -94,10 +96,12 @@ mutants:
 early: $(PLACE)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE) --out $(BUILD_DIR)/signoff_early
 
-# Builds to GDS what is out of date, then runs the sign-off command and the
-# project's scripts
+# Builds each level to GDS where out of date, then runs its sign-off command
+# and the project's scripts. SIGNOFF_LEVELS narrows the run to some levels.
+SIGNOFF_LEVELS ?= $(LEVELS)
+
 signoff:
-	bash tests/signoff.sh
+	bash tests/signoff.sh $(SIGNOFF_LEVELS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

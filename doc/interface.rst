@@ -10,9 +10,13 @@ Stripe splitter: interface definition
 =======
 
 The block has two clock domains and one scan interface. Every output is driven
-from a register. The sizing parameter ``LANES`` (12 to 16, default 12) sets the
-number of interpolation lanes. The block is built with 12 lanes, the value
-nearest the planned size at first synthesis. The table lists every port.
+from a register. The sizing parameter ``LANES`` (12 to 16) sets the number of
+interpolation lanes, and its default is the define ``SPLITTER_LANES``, which is
+12 when it is not set. The level ``stripe_splitter`` is built with 12 lanes, the
+value nearest the planned size at first synthesis, and the level
+``stripe_splitter_16`` with 16 (``SPLITTER_LANES=16``). Both levels have the
+same ports, and where a figure depends on the lane count it is given for 12
+and for 16 lanes. The table lists every port.
 
 =============== === ===== ============ ===== ============================================
 Port            Dir Width Clock        Edge  Use
@@ -303,17 +307,37 @@ A gray level saturates at 15, so a full-dose pixel never wraps to zero.
 5.6 Egress
 ----------
 
-Every track starts on an egress word boundary. Lane ``i`` of a cycle is placed
-at ``egr_data[4*i+3 : 4*i]``. With 16 lanes a track of ``L`` cycles gives ``L``
-words, one a cycle. With fewer lanes the samples of a track are numbered
-``n = k * LANES + i`` and sample ``n`` goes to nibble ``n mod 16`` of word
-``n / 16``. The last word of a track is padded with zero gray levels.
-``egr_start`` is high with the first word of each track.
+Every track starts on an egress word boundary. The samples of a track are
+numbered ``n = k * LANES + i`` for lane ``i`` in cycle ``k``, and sample ``n``
+goes to nibble ``j = n mod 16`` of word ``floor(n / 16)`` of the track, at
+``egr_data[4*j+3 : 4*j]``. Nibbles of the last word beyond the track's last
+sample hold zero gray levels. ``egr_start`` is high with the first word of
+each track.
 
 The latency from the edge that takes ``trk_word`` to the edge that loads the
 first egress word of that track is 12 core cycles for every lane count from 12
 to 16, against a limit of 15. The figure is fixed and does not depend on
 earlier tracks.
+
+With 16 lanes a cycle fills exactly one word, so lane ``i`` of cycle ``k`` is
+nibble ``i`` of word ``k``, and word ``k`` is loaded ``k`` cycles after the
+first. With 12 lanes a word is loaded as soon as its 16 samples are complete,
+so the first word holds cycle 0 and, in a track of two or more cycles, lanes 0
+to 3 of cycle 1. ``egr_valid`` is then low in one cycle of every four during a
+long track. At both lane counts every word of a track of ``L`` cycles is
+loaded within the ``L`` cycles that begin with its first word, so the words of
+consecutive tracks never meet. The figures that depend on the lane count are
+listed below, for a track of ``L`` cycles.
+
+============================= ============================== =============================
+Figure                        12 lanes                       16 lanes
+============================= ============================== =============================
+Sample bits per core cycle    48                             64
+Words per track               ``ceil(3*L / 4)``              ``L``
+Words per core cycle          0.75 on average                1
+Zero nibbles in the last word ``(4*L) mod 16``               0
+Words per 4,096-beam row      258 (two tracks of 171 cycles) 256 (one track of 256 cycles)
+============================= ============================== =============================
 
 6 Resets and window restart
 ===========================

@@ -23,21 +23,23 @@ blanking-plate serializer.
 Ports, field layouts, arithmetic and the ordering rules are given in
 "Stripe splitter: interface definition", which is binding for the RTL, the
 reference model and the testbench. This document covers the design behind
-them. The main figures are listed below.
+them. The block is built as two levels from the same RTL (section 8), and
+their main figures are listed below.
 
-====================================== ==================================
-Figure                                 Value
-====================================== ==================================
-Core clock (``core_clk``)              1.0 GHz
-Ingress clock (``in_clk``)             800 MHz, asynchronous to the core
-Lanes (``LANES``)                      12, accepted 12 to 16
-Window                                 256 columns by 32 rows, 8 bits
-Banks                                  8 x ``fakeregfile_128x64``
-Samples                                ``LANES`` per core cycle
-Cycles per 4,096-beam row              342 (12 lanes), 256 (16 lanes)
-Track start to first egress word       12 core cycles (run X5)
-Cells                                  57,956 at first synthesis (run S1)
-====================================== ==================================
+======================================== ========================== ==========================
+Figure                                   ``stripe_splitter``        ``stripe_splitter_16``
+======================================== ========================== ==========================
+Core clock (``core_clk``)                1.0 GHz                    1.0 GHz
+Ingress clock (``in_clk``, asynchronous) 800 MHz                    800 MHz
+Lanes (``LANES``, accepted 12 to 16)     12                         16
+Window                                   256 by 32 pixels, 8 bits   256 by 32 pixels, 8 bits
+Banks                                    8 x ``fakeregfile_128x64`` 8 x ``fakeregfile_128x64``
+Samples per core cycle                   12                         16
+Egress words per core cycle              0.75 on average            1
+Cycles per 4,096-beam row                342                        256
+Track start to first egress word         12 core cycles (run X5)    12 core cycles
+Cells at first synthesis (run S1)        57,956                     71,053
+======================================== ========================== ==========================
 
 2 Window and banks
 ==================
@@ -84,13 +86,14 @@ and the highest needed row ``floor(y_min + N*|dy|) + 1`` must not pass
 The x bound is tight, since one more step of ``2^-15`` needs a fifth block
 column. The packet decoder clamps the steps to ``floor(11 * 2^15 / N)`` and
 ``floor((2^15 - 1) / N)``, which keeps both bounds. The resulting limits are
-listed below.
+listed below in units of 2^-15 pixel, with the step in pixels in parentheses.
+The ``step_y`` limit holds for either sign.
 
 ======== ================= ================== ===================
 Lanes    ``step_x`` limit  ``step_y`` limit   Largest angle
 ======== ================= ================== ===================
-16       24029 (0.7333)    2184 (0.0667)      5.19 degrees
 12       32768 (1.0000)    2978 (0.0909)      5.19 degrees
+16       24029 (0.7333)    2184 (0.0667)      5.19 degrees
 ======== ================= ================== ===================
 
 Every track within 5 degrees of the x axis therefore fits at the largest
@@ -167,17 +170,32 @@ S12     egress register
 ======= ==========================================================
 
 The latency from the edge that takes ``trk_word`` into S0 to the edge that
-loads the first egress word into S12 is exactly 12 core cycles with 12 lanes
-(run X5), against a limit of 15. It does not depend on earlier tracks,
-because every track starts on an egress word boundary. The remaining cycles
-are a timing reserve.
+loads the first egress word into S12 is exactly 12 core cycles, against a
+limit of 15. The testbench measures it on every track, with 12 lanes (run X5)
+and with 16 lanes on the RTL of ``stripe_splitter_16``. It does not depend on
+earlier tracks, because every track starts on an egress word boundary. The
+remaining cycles are a timing reserve.
+
+The packing in S11 depends on the lane count. With 16 lanes S11 registers the
+rounded levels of one cycle, which fill exactly one egress word, and S12 loads
+that word on the next edge. With 12 lanes S11 is a buffer that holds up to 15
+levels waiting for a word. A word is loaded into S12 as soon as 16 levels are
+there, and a track's last cycle that starts a word is loaded at once, padded.
+The first word of a track therefore takes lanes 0 to 3 of its second cycle
+and is loaded on the same edge as with 16 lanes. The only word of a one-cycle
+track is held in the buffer for one edge to keep the same latency. Levels
+that a track's last cycle leaves over after a full word are loaded as a padded
+word on the next edge, at which the next track's first cycle can only fill the
+buffer, so the words of two tracks never meet.
 
 ``trk_ready`` rises early enough for a sequencer that holds ``trk_valid`` high
 to get back-to-back tracks, so a 4,096-beam row takes 342 cycles with 12
-lanes (256 with 16). A track is at most 256 cycles long, so with 12 lanes a
-row is sent as two tracks of 171 cycles. Every parameter of a track is sampled
-at its start, and the release pointer moves only after the track's last bank
-read.
+lanes and 256 with 16. A track is at most 256 cycles long, so with 12 lanes a
+row is sent as two tracks of 171 cycles and with 16 lanes as one track of 256
+cycles. A row fills 258 egress words with 12 lanes, because the last word of
+each track holds only 4 levels, and exactly 256 with 16. Every parameter of a
+track is sampled at its start, and the release pointer moves only after the
+track's last bank read.
 
 4 Clocking
 ==========
@@ -444,3 +462,18 @@ takes ``ceil(4096 / 12)`` = 342 cycles, which meets the throughput target, and
 the step limits of section 2.3 widen. The first synthesis (run S1) gave
 71,053 cells with 16 lanes and 57,956 with 12, so ``LANES`` is 12, the default
 of the top module.
+
+The top module takes that default from the define ``SPLITTER_LANES``, which is
+12 when it is not set. The level ``stripe_splitter`` is built with 12 lanes
+and remains the default. A second level, ``stripe_splitter_16``, is built from
+the same RTL with the define ``SPLITTER_LANES=16``. The define is set in the
+level's own design file and flow settings, so that simulation, synthesis and
+equivalence all read it. The level also has its own sign-off configuration,
+and it keeps the ports, clocks, modes and SRAM macro of the 12-lane level.
+
+The testbench cannot set a parameter and serves both levels unchanged. Its
+directed cases depend on the lane count, so the reference model writes a
+second set for 16 lanes, named with the suffix ``_16`` (``workload_16``, for
+example), and the design file of ``stripe_splitter_16`` selects them with
+``+case=`` in all twelve runs. All twelve runs pass with 16 lanes, and the
+workload run measures 256 cycles per row.

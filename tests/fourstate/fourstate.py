@@ -46,14 +46,16 @@ def run(command, log, timeout=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(HERE)),
-                        help="folder that holds design.json and the RTL")
+                        help="folder that holds the design file and the RTL")
+    parser.add_argument("--design", default="design.json", help="design file, relative to the root")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     # Sources
     os.makedirs(args.work, exist_ok=True)
-    with open(os.path.join(args.root, "design.json")) as handle:
+    with open(os.path.join(args.root, args.design)) as handle:
         design = json.load(handle)
+    defines = ["-D%s=%s" % item for item in (design.get("defines") or {}).items()]
     sources = [os.path.join(args.root, name) for name in design["files"] + [MACRO_MODEL]]
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set, so the clock-gate cell model cannot be found")
@@ -67,7 +69,7 @@ def main():
 
     # Compile
     binary = os.path.join(args.work, "fourstate.vvp")
-    result = run(["iverilog", "-g2012", "-o", binary, "-s", "fourstate_tb", BENCH] + sources
+    result = run(["iverilog", "-g2012", "-o", binary, "-s", "fourstate_tb"] + defines + [BENCH] + sources
                  + ["-l", kit_cells], os.path.join(args.work, "iverilog.log"))
     unexpected = [line for line in (result.stdout + result.stderr).splitlines()
                   if line.strip() and not any(re.search(pattern, line) for pattern in ACCEPTED)]
