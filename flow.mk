@@ -17,6 +17,8 @@ BUILD_stripe_splitter         = build
 BUILD_stripe_splitter_16      = build/stripe_splitter_16
 DESIGN_FILE_stripe_splitter   = design.json
 DESIGN_FILE_stripe_splitter_16 = designs/stripe_splitter_16.json
+PICTURE_stripe_splitter       = doc/layout.png
+PICTURE_stripe_splitter_16    = doc/layout_16.png
 
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is none of $(LEVELS))
@@ -24,6 +26,7 @@ endif
 BUILD_DIR     ?= $(BUILD_$(LEVEL))
 SETTINGS_FILE  = $(SETTINGS_$(LEVEL))
 DESIGN_FILE    = $(DESIGN_FILE_$(LEVEL))
+PICTURE        = $(PICTURE_$(LEVEL))
 LEVEL_FILES    = $(filter-out flow/settings.tcl,$(SETTINGS_FILE))
 
 export THREADS BUILD_DIR RTL_FILES SETTINGS_FILE

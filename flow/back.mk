@@ -415,11 +415,11 @@ check_final: $(FINAL)
 	CHECK_ODB=$(FINAL) CHECK_CHAINS=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.log | grep -E "^(CHECK|scan chain|check_floorplan)"; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-# Layout picture for the README, committed as doc/layout.png
+# Layout picture of the level, committed under doc/
 picture: $(FINAL)
 	@mkdir -p $(REPORTS)
 	PICTURE_ODB=$(FINAL) BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) -exit -no_init flow/report/layout_boxes.tcl > $(REPORTS)/layout_boxes.log 2>&1
-	$(KLAYOUT) -zz -r flow/report/layout_picture.py -rd boxes_file=$(REPORTS)/layout_boxes.txt -rd png_file=doc/layout.png
+	$(KLAYOUT) -zz -r flow/report/layout_picture.py -rd boxes_file=$(REPORTS)/layout_boxes.txt -rd png_file=$(PICTURE)
 
 # Worst setup paths at SS and hold paths at FF, by unit and limiter
 worst_paths: $(FINAL)
