@@ -23,8 +23,13 @@ PICTURE_stripe_splitter_16    = doc/layout_16.png
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is none of $(LEVELS))
 endif
-BUILD_DIR     ?= $(BUILD_$(LEVEL))
-SETTINGS_FILE  = $(SETTINGS_$(LEVEL))
+# A build folder named on the command line replaces the level's own. One in
+# the environment does not, since make exports the level's folder to the
+# makes that tests/signoff.sh and tests/ci.sh start for other levels.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR     := $(BUILD_$(LEVEL))
+endif
+SETTINGS_FILE := $(SETTINGS_$(LEVEL))
 DESIGN_FILE    = $(DESIGN_FILE_$(LEVEL))
 PICTURE        = $(PICTURE_$(LEVEL))
 LEVEL_FILES    = $(filter-out flow/settings.tcl,$(SETTINGS_FILE))
