@@ -451,6 +451,43 @@ are given with the run that made them in the run records, and both are
 higher than this sum, because the analysis feeds each bank's current in
 through the grid around its pins rather than evenly over the rails.
 
+7.6 Derivative with 16 lanes
+----------------------------
+
+The derivative ``stripe_splitter_16`` keeps the bank block, its column order
+and its place near the west edge, centred vertically, and the pins keep their
+edges. Its outline is sized the same way from its own synthesis (run L2),
+which gave 71,053 cells and 8,530 um2 of standard cells beside 2,247 um2 of
+banks. The 12-lane block's first full pass grew cells and taps by 1.159 from
+synthesis (7,013 to 8,130 um2), and the same growth is assumed here. The
+derivation is listed below.
+
+====================================== ====================================
+Item                                   Value
+====================================== ====================================
+Standard cells at synthesis (run L2)   8,530 um2
+Cells and taps after the first pass    9,886 um2 (x 1.159)
+Cells, taps and banks                  12,133 um2
+Core at 52% utilization                23,333 um2
+Core at 1.5:1                          187.1 um by 124.7 um
+Core on the 2.16 um grid               187.92 um by 125.28 um (87 by 58 steps)
+Estimate on that core                  51.5%
+Die, with a margin of 2.16 um          192.24 um by 129.60 um (24,914 um2)
+====================================== ====================================
+
+The synthesized area equals the planning estimate to within 1 um2, so the core
+is not corrected before the first full pass. The strips north and south of the
+bank block grow to 30.0 and 28.1 um and the east part to 113.4 um, so the
+extra area lies east of the banks, where the read path grows. The rotator is
+placed just east of column D, the selector east of it, and the lanes and the
+packer in the east part, as in section 7.3. The lanes are not fenced, as in
+the 12-lane block, and the placer puts them by their connections. In run L3
+the registers of lanes 9, 11, 12, 13 and 14 lie in the strip north of the bank
+block and the other lanes along the east part, so the lanes are not in lane
+order north to south. The worst placed paths run from the packer's dose-scale
+registers at the east edge to the dose registers of the lanes furthest west,
+and they meet timing (run L3).
+
 8 Sizing
 ========
 

@@ -178,6 +178,33 @@ clocks can reach this, so mutant 103 stays a survivor of the sign-off
 command, whose own proof does not finish for it, and the proof above is the
 record that it changes no output at the specified clocks.
 
+2.3 The 16-lane derivative
+--------------------------
+
+The derivative ``stripe_splitter_16`` runs the same bench, unchanged, on its
+own directed cases: each of the twelve runs adds ``+case=`` with the name of
+its case and the suffix ``_16`` (the two reset runs use ``restart_phase_16``,
+the last run ``workload_16``). Run L1 is ``signoff run
+signoff/stripe_splitter_16.toml --only lock,design,bench,coverage,mutants``
+on commit 5334bed. Its results are listed below.
+
+============================ ====================== ===================
+Item                         Result                 Bar
+============================ ====================== ===================
+Bench runs                   12 of 12 passed        all
+``track_latency``            12 on every track      exactly 12
+``row_cycles``               256                    at most 256
+Line coverage                100% (457 of 457)      90%
+Branch coverage              100% (163 of 163)      90%
+Mutants caught, all logic    30 of 30               26 of 30
+Mutants caught, control      19 of 20               14 of 20
+============================ ====================== ===================
+
+The control draw's survivor is mutant 101, ``in_restart_open`` stuck at 0 in
+the condition of the ``fill_gray`` load, which is the change of mutant 103
+at 12 lanes (section 2.2). The window unit and the writer do not depend on
+the lane count, so the proof of section 2.2 holds for the derivative too.
+
 3 Four-state reset simulation
 =============================
 

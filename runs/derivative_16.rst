@@ -1,0 +1,137 @@
+.. ============================================================================
+.. derivative_16.rst : runs L1 to LX1, the 16-lane derivative
+.. ============================================================================
+
+==========================================
+Runs L1 to LX1: 16-lane derivative
+==========================================
+
+1 Runs
+======
+
+The derivative ``stripe_splitter_16`` is the RTL of release 1.4 with
+``SPLITTER_LANES=16``, built with the flow of release 1.4 and the settings of
+``flow/settings_16.tcl`` into ``build/stripe_splitter_16``. The runs are
+listed below.
+
+==== =========== ==========================================================================
+Run  Commit      What
+==== =========== ==========================================================================
+L1   5334bed     ``signoff run signoff/stripe_splitter_16.toml --only
+                 lock,design,bench,coverage,mutants``: the locked bench on the RTL at
+                 16 lanes, coverage and mutants
+L2   5334bed     ``make synth LEVEL=stripe_splitter_16``: trial synthesis, with
+                 ``flow/report/synth_timing.tcl`` on its netlist
+L3   63a2678     ``make place LEVEL=stripe_splitter_16``: floorplan and placement on
+                 the first core
+==== =========== ==========================================================================
+
+2 Bench, coverage and mutants (L1)
+==================================
+
+The locked bench passes all twelve runs at 16 lanes, each on its ``_16``
+case. The figures equal the specification's.
+
+::
+
+    PASS  bench        16 of 16 items passed, 15 s
+    PASS  coverage     3 of 3 items passed, 18 s
+    PASS  mutants      2 of 2 items passed, 68 s
+    figures: bench_track_latency=12 bench_row_cycles=256
+
+Coverage is 100% of lines (457) and branches (163). The draw over all
+modules caught 30 of 30, and the control draw 19 of 20, with one mutant
+proved equivalent and one set aside by the command's rule for RAM pins. The
+survivor, mutant 101, holds ``in_restart_open`` at 0 as the condition of the
+``fill_gray`` load in ``window_sync``. It is the same change as the 12-lane
+block's mutant 103, which ``make window_proof`` proves changes no output of
+the window unit and its writer ("Stripe splitter: verification"). Those
+modules hold nothing that the lane count sets, so the proof covers the
+derivative, and no case at either lane count can catch the mutant. The
+latency of 12 core cycles needed no change to the RTL.
+
+3 Trial synthesis (L2)
+======================
+
+Synthesis gave 71,053 cells with the 8 banks (by module 59,718 logic, 6,142
+flops and 5,182 buffers) and 10,776.9 um2 with the banks, 8,529.8 um2 without
+them. The counts equal run S1's at 16 lanes module by module, and the area
+differs by 1 um2. The 12-lane netlist of the same commit is byte for byte that
+of release 1.4 (57,948 cells and 8 banks). The table compares the two levels
+by unit.
+
+==================== ========== ========== ========
+Unit                 12 lanes   16 lanes   Change
+==================== ========== ========== ========
+interp_lane (all)    22,068     29,424     +7,356
+lane_selector        14,818     19,576     +4,758
+address_generator    7,690      8,936      +1,246
+bank_rotator         6,186      6,570      +384
+gray_packer          1,295      579        -716
+track_control        3,542      3,616      +74
+other units, top     2,349      2,344      -5
+total, without banks 57,948     71,045     +13,097
+==================== ========== ========== ========
+
+The read path (address generator, rotator, selector, lanes and packer) holds
+65,085 of the 71,045 cells (91.6%), against 89.8% at 12 lanes. The packer
+shrinks because at 16 lanes a cycle fills one egress word and the word buffer
+of the 12-lane packing is left out.
+
+At SS, with ideal clocks and no wires, 96 endpoints miss, all of them the six
+``dose`` bits of the 16 lanes (72 at 12 lanes), and the worst is -304.5 ps
+(-146.6 ps at 12 lanes). Every path starts at the packer's
+``vertical_scale`` register, whose inverter drives the 128 multiplier inputs
+of the lanes unbuffered (96 at 12 lanes)::
+
+    Startpoint: u_packer.vertical_scale[7]$_DFF_P_
+    Endpoint: g_lane[0].u_lane.dose[4]$_DFF_P_
+       128  537.1  586.9 ^ _103593_/Y (INVx1_ASAP7_75t_R)
+                  -304.5   slack (VIOLATED)
+
+Placement's electrical repair buffers that net. Every other endpoint has at
+least 211 ps of slack at synthesis (``u_track.start_x[23]``, the 24-bit
+accumulator of the track start).
+
+4 Floorplan and placement (L3)
+==============================
+
+The core starts at 187.92 by 125.28 um, derived in "Stripe splitter:
+specification", section 7.6. The synthesized area gave no reason to correct
+it. The bank block keeps its columns and its distance from the west edge and
+is centred within 0.96 um. Placement met the target at once::
+
+    core_clk  WNS      5.4 ps  TNS        0.0 ps  failing endpoints 0
+    in_clk    WNS    424.8 ps  TNS        0.0 ps  failing endpoints 0
+
+These figures are at SS with scan flops, clock gates and the 5% OCV of the
+constraints, the setup uncertainty of 30 ps and the tree's expected skew of
+20 ps, and after repair to a margin of 10 ps, so the placed slack is +5.4 ps
+against the -50 ps allowed. Global placement had read -84.3 ps (12-lane
+block: -73.0 ps). The worst paths run from the packer's ``vertical_scale``
+registers at the east edge (x = 181 um) to the ``dose`` registers of lanes
+13 and 14 (x = 16 and 29 um, north of the bank block). The density by region
+is listed below.
+
+========== ================== ========= ========= =========
+Region     Size               Cells     Rows      Density
+========== ================== ========= ========= =========
+core       187.9 by 125.3 um  9,125 um2 20,770 um2 43.9%
+west       10.8 by 67.2 um    326 um2   653 um2   49.9%
+north      74.5 by 30.0 um    935 um2   2,192 um2 42.6%
+south      74.5 by 28.1 um    910 um2   2,050 um2 44.4%
+channels   63.7 by 67.2 um    838 um2   1,742 um2 48.1%
+east       113.4 by 125.3 um  6,117 um2 14,132 um2 43.3%
+========== ================== ========= ========= =========
+
+The east part holds 67% of the placed cell area at 43.3% density, against
+42.9% in the 12-lane block, so the extra area went where the read path
+grows and no region is crowded. Utilization (cells, taps and banks over the
+core) is 48.3% at placement, before the tree and hold repair.
+
+The rotator's registers lie just east of column D (mean x = 83.7 um; column
+D ends at 76.7 um) and the selector's east of them (mean x = 117.5 um), as
+planned. The lanes are not in lane order: the registers of lanes 9, 11, 12,
+13 and 14 lie in the strip north of the bank block, the others along the
+east part, as the 12-lane block's lanes do. No fence was added, because
+placement met timing and no region is crowded.

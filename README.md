@@ -185,10 +185,19 @@ read from there, and no file of it is copied into the project.
 The test command is `make test` (the same as `make ci`, which `.ci/run`
 calls). It runs the model's self-test, checks that the directed cases are
 exactly what the generator writes, runs the four-state reset simulation and
-its seen-to-fail copy, runs `signoff run signoff/stripe_splitter.toml --only
-lock,design,bench,coverage,mutants` beside the flow, takes the flow through
-placement with its stage checks and the floorplan and scan target check,
-and runs `signoff run --early` on the placed database.
+its seen-to-fail copy for both levels, runs `signoff run --only
+lock,design,bench,coverage,mutants` of both levels beside the flows, takes
+both levels' flows through placement side by side (five threads each) with
+their stage checks and the floorplan and scan target check, and runs `signoff
+run --early` on each placed database.
+
+The repository builds two levels from the same RTL: `stripe_splitter`, the
+12-lane block (the default of every target, in `build/`), and
+`stripe_splitter_16`, the 16-lane derivative (`LEVEL=stripe_splitter_16`, in
+`build/stripe_splitter_16/`, settings in `flow/settings_16.tcl`, design file
+`designs/stripe_splitter_16.json`, sign-off configuration
+`signoff/stripe_splitter_16.toml`). `make signoff` builds and signs off both
+levels in turn; `SIGNOFF_LEVELS=stripe_splitter_16` narrows it to one.
 
 `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make
 finish`, `make gds` and `make views` run the flow to each stage. A stage runs again only
