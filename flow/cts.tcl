@@ -28,8 +28,7 @@ set block [ord::get_db_block]
 set flavour      [dict get {LVT L RVT R SLVT SL} [lindex $::platform(flavours) 0]]
 set tree_buffers [list BUFx12_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour]
 set root_buffer  BUFx12_ASAP7_75t_$flavour
-# The first full pass lost 18.4 ps of setup from the tree to global route.
-set setup_margin 20
+set setup_margin $::cts(setup_margin)
 set hold_margin  10
 
 # The kit estimates clock wires at 51 ohm/um, while the trees run on M5 at

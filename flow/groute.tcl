@@ -30,12 +30,10 @@ unset_case_analysis [get_ports scan_en]
 # Settings
 # ------------------------------------------------------------------------------
 
-# Margins cover the estimate's optimism against extraction, the stage's own
-# route timed on the final netlist of run F14 (specification, stage
-# margins): setup to the 95th percentile of the optimism over the worst
-# 1,000 endpoints, 14.4 ps; hold to the largest optimism among the endpoints
-# left at the hold target, 4.9 ps on F14 and 8.8 ps on F13's netlist.
-set setup_margin 15
+# The hold margin covers the estimate's hold optimism against extraction,
+# the largest among the endpoints left at the hold target: 4.9 ps on F14
+# and 8.8 ps on F13's netlist (specification, stage margins).
+set setup_margin $::groute(setup_margin)
 set hold_margin  10
 
 # ------------------------------------------------------------------------------

@@ -78,6 +78,9 @@ set ::place(clock_rc)           {4.64120e-02 1.51544e-01}
 # Wire RC of the tree estimates, M5 of the routed fit of run F1
 set ::cts(clock_rc)             {1.90076e-02 1.63830e-01}
 
+# The first full pass lost 18.4 ps of setup from the tree to global route.
+set ::cts(setup_margin)         20
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -87,6 +90,11 @@ set ::cts(clock_rc)             {1.90076e-02 1.63830e-01}
 # detailed router.
 set ::groute(adjustments)       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set ::groute(iterations)        100
+
+# Setup margin: the 95th percentile of the estimate's optimism against
+# extraction over the worst 1,000 endpoints, on the stage's own route timed
+# on the final netlist of run F14, 14.4 ps (specification, stage margins)
+set ::groute(setup_margin)      15
 
 # Resistance-aware layer assignment moves the critical nets to the layers of
 # least resistance. It screened better than the default on F13's netlist and routed
