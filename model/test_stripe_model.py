@@ -86,15 +86,21 @@ class DesignLanes(unittest.TestCase):
             path.write_text(text)
             return design_lanes(path)
 
+    @staticmethod
+    def top(lanes, parameter="LANES"):
+        return (f"`ifndef SPLITTER_LANES\n`define SPLITTER_LANES {lanes}\n`endif\n\n"
+                f"module stripe_splitter #(\n    parameter int {parameter} = `SPLITTER_LANES\n) (\n);\nendmodule\n")
+
     def test_top_parameter(self):
-        self.assertEqual(self.parse("module stripe_splitter #(\n"
-                                    "    parameter int LANES = 13\n) (\n);\nendmodule\n"), 13)
+        self.assertEqual(self.parse(self.top(13)), 13)
 
     def test_missing_parameter_stops(self):
         with self.assertRaises(SystemExit):
-            self.parse("module stripe_splitter #(\n    parameter int WIDTH = 12\n) (\n);\n")
+            self.parse(self.top(12, parameter="WIDTH"))
         with self.assertRaises(SystemExit):
-            self.parse("module stripe_splitter #(\n    parameter int LANES = 20\n) (\n);\n")
+            self.parse(self.top(20))
+        with self.assertRaises(SystemExit):
+            self.parse("module stripe_splitter #(\n    parameter int LANES = 12\n) (\n);\nendmodule\n")
 
 
 class Tracks(unittest.TestCase):
