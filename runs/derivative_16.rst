@@ -22,7 +22,7 @@ L1   5334bed     ``signoff run signoff/stripe_splitter_16.toml --only
                  16 lanes, coverage and mutants
 L2   5334bed     ``make synth LEVEL=stripe_splitter_16``: trial synthesis, with
                  ``flow/report/synth_timing.tcl`` on its netlist
-L3   63a2678     ``make place LEVEL=stripe_splitter_16``: floorplan and placement on
+L3   5334bed     ``make place LEVEL=stripe_splitter_16``: floorplan and placement on
                  the first core
 ==== =========== ==========================================================================
 

@@ -106,4 +106,7 @@ T8  Release 1.4           0115d01     groute    +19.0    +386.8 0.0    +10.0    
 T9  Release 1.4           616aecb     groute    +19.1    +386.8 0.0    +10.0    0    n/a    n/a   n/a
 F16 Release 1.4           3d0b510     final     +42.2    +399.3 0.0    +5.6     0    0      7,827 61,326
 X16 Release 1.4           3d0b510     sign-off  +42.2    n/a    0.0    +4.0     0    0      7,827 61,326
+L1  16-lane derivative    5334bed     RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+L2  16-lane derivative    5334bed     synthesis n/a      n/a    n/a    n/a      n/a  n/a    8,530 71,053
+L3  16-lane derivative    5334bed     placement +5.4     +424.8 0.0    n/a      n/a  n/a    9,125 71,084
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
