@@ -104,6 +104,11 @@ dict for {name box} $regions {
 }
 close $report
 
+if {[info exists ::place(lane_boxes)]} {
+    source flow/lane_order.tcl
+    report_lane_order $block $output/3_place_lanes.rpt
+}
+
 # ------------------------------------------------------------------------------
 # Checks and checkpoint
 # ------------------------------------------------------------------------------

@@ -20,3 +20,13 @@ set ::synth(defines)            {SPLITTER_LANES=16}
 # on the 2.16 um grid (87 by 58 steps)
 set ::floorplan(core_width)     187.92
 set ::floorplan(core_height)    125.28
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Lanes in lane order north to south across the east part (lane_order.tcl):
+# x range in um of each band's selector box, east of the rotator, and of its
+# lane box, which holds the lane and its slice of the selector's output
+# register.
+set ::place(lane_boxes)         {selector {92 128} lane {128 184}}
