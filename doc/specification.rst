@@ -480,13 +480,27 @@ is not corrected before the first full pass. The strips north and south of the
 bank block grow to 30.0 and 28.1 um and the east part to 113.4 um, so the
 extra area lies east of the banks, where the read path grows. The rotator is
 placed just east of column D, the selector east of it, and the lanes and the
-packer in the east part, as in section 7.3. The lanes are not fenced, as in
-the 12-lane block, and the placer puts them by their connections. In run L3
-the registers of lanes 9, 11, 12, 13 and 14 lie in the strip north of the bank
-block and the other lanes along the east part, so the lanes are not in lane
-order north to south. The worst placed paths run from the packer's dose-scale
-registers at the east edge to the dose registers of the lanes furthest west,
-and they meet timing (run L3).
+packer in the east part, as in section 7.3.
+
+The lanes lie in lane order from north to south across the east part. Every
+lane reads the whole area bus and the same broadcast registers, so the
+placer's connections do not order them, and left to itself it put five lanes
+in the strip north of the bank block (run L3). Global placement therefore
+starts each lane in a band of its own: the core's height is cut into 16
+bands, lane 0 the northern one, and a lane's cells are seeded at random
+points of its band, the selector's logic of that lane between x = 92 and
+128 um and the lane with its slice of the selector's output register between
+128 and 184 um (``::place(lane_boxes)`` in the derivative's settings). The
+timing-driven pass moves every cell from there by its connections, and no
+fence holds the lanes, so the tree, repair and hold buffers find room
+anywhere. A lane's cells are found from its 99 registers by walking back
+through logic to the next register; a cell that feeds more than one lane is
+not seeded. In run L4 lanes 0 to 13 fall in order from north to south, and
+lanes 12 to 15 share the southern end within 1.6 um of mean height, where
+the cells of the last three spread west under the bank block. The report
+``build/stripe_splitter_16/place/3_place_lanes.rpt`` gives each lane's mean
+height. The worst placed paths then run within the track unit, and every
+lane path has more slack (run L4).
 
 8 Sizing
 ========

@@ -40,6 +40,20 @@ set target $::floorplan(utilization)
 result [expr {abs($utilization - $target) <= 6}] \
     [format "utilization %.1f %% (cells, taps and banks over the core), target %d %% within 6 points" $utilization $target]
 
+# The outline that this area asks for: the core at the target utilization,
+# 1.5:1 with the long side east-west, each side rounded up to the 2.16 um
+# grid, and the die with the core margin on every side. A report, not a check.
+set need [expr {$used / $::dbu / $::dbu / ($target / 100.0)}]
+set grid 2.16
+set outline_width  [expr {ceil(sqrt(1.5 * $need) / $grid - 1e-6) * $grid}]
+set outline_height [expr {ceil(sqrt($need / 1.5) / $grid - 1e-6) * $grid}]
+set die_width  [expr {$outline_width + 2 * $::floorplan(core_margin)}]
+set die_height [expr {$outline_height + 2 * $::floorplan(core_margin)}]
+puts [format "check_floorplan: outline for %.0f um2 of cells, taps and banks at %d %%: core %.2f by %.2f um (%.1f %%), die %.2f by %.2f um, %.0f um2" \
+    [expr {$used / $::dbu / $::dbu}] $target $outline_width $outline_height \
+    [expr {100.0 * $used / $::dbu / $::dbu / ($outline_width * $outline_height)}] \
+    $die_width $die_height [expr {$die_width * $die_height}]]
+
 # ------------------------------------------------------------------------------
 # Banks: columns, orientation, channels, keep-outs
 # ------------------------------------------------------------------------------

@@ -30,6 +30,17 @@ proc is_storage {inst} {
     return [regexp {^(DFF|SDF|ICG|DLL|DHL|ASYNC)} [$master getName]]
 }
 
+# The lanes' registers as a list of {inst lane}, in the block's order
+proc lane_registers {block} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {![is_storage $inst]} continue
+        set lane [register_lane [$inst getName]]
+        if {$lane >= 0} { lappend registers [list $inst $lane] }
+    }
+    return $registers
+}
+
 # Dictionary inst name -> {lane part}, part "selector" or "lane". The walk
 # runs back from each register's data pin through logic and stops at
 # registers, clock gates, banks and ports.
@@ -37,10 +48,8 @@ proc lane_members {block} {
     set owner [dict create]
     set part  [dict create]
     set starts [dict create]
-    foreach inst [$block getInsts] {
-        if {![is_storage $inst]} continue
-        set lane [register_lane [$inst getName]]
-        if {$lane < 0} continue
+    foreach entry [lane_registers $block] {
+        lassign $entry inst lane
         dict set owner [$inst getName] $lane
         dict set part  [$inst getName] lane
         dict lappend starts $lane $inst
@@ -111,25 +120,25 @@ proc seed_lanes {block} {
 # from lane 0 to the last lane.
 proc report_lane_order {block file} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set sum [dict create]
-    set count [dict create]
-    foreach inst [$block getInsts] {
-        if {![is_storage $inst]} continue
-        set lane [register_lane [$inst getName]]
-        if {$lane < 0} continue
-        set box [$inst getBBox]
-        dict incr count $lane
-        if {![dict exists $sum $lane]} { dict set sum $lane 0.0 }
-        dict set sum $lane [expr {[dict get $sum $lane] + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set registers [dict create]
+    foreach entry [lane_registers $block] {
+        lassign $entry inst lane
+        dict lappend registers $lane $inst
     }
     set report [open $file w]
     set previous inf
     set inversions 0
-    foreach lane [lsort -integer [dict keys $count]] {
-        set y [expr {[dict get $sum $lane] / [dict get $count $lane]}]
+    foreach lane [lsort -integer [dict keys $registers]] {
+        set sum 0.0
+        foreach inst [dict get $registers $lane] {
+            set box [$inst getBBox]
+            set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set count [llength [dict get $registers $lane]]
+        set y [expr {$sum / $count}]
         if {$y > $previous} { incr inversions }
         set previous $y
-        set line [format "lane %2d registers %3d mean y %7.2f um" $lane [dict get $count $lane] $y]
+        set line [format "lane %2d registers %3d mean y %7.2f um" $lane $count $y]
         puts $line
         puts $report $line
     }

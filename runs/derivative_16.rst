@@ -24,6 +24,8 @@ L2   5334bed     ``make synth LEVEL=stripe_splitter_16``: trial synthesis, with
                  ``flow/report/synth_timing.tcl`` on its netlist
 L3   5334bed     ``make place LEVEL=stripe_splitter_16``: floorplan and placement on
                  the first core
+L4   82d64d2     ``make place LEVEL=stripe_splitter_16 THREADS=6``: the lanes start
+                 global placement in lane order
 ==== =========== ==========================================================================
 
 2 Bench, coverage and mutants (L1)
@@ -135,3 +137,52 @@ planned. The lanes are not in lane order: the registers of lanes 9, 11, 12,
 13 and 14 lie in the strip north of the bank block, the others along the
 east part, as the 12-lane block's lanes do. No fence was added, because
 placement met timing and no region is crowded.
+
+5 Lanes in lane order (L4)
+==========================
+
+In run L3 the lanes were not in lane order, which section 11 of the
+architecture asks for. The lane report of ``flow/lane_order.tcl``, read on
+L3's placement, gives each lane's registers' mean height (in um from the
+die's south edge)::
+
+    lane  0 ... 15:  34.7 101.1 28.8 25.3 23.1 62.2 61.6 42.1
+                    113.7 111.3 86.0 114.5 116.1 101.2 100.2 109.2
+    lane order: 6 lanes north of the lane before them
+
+The placer's first pass puts each lane by its connections, and nothing in
+them tells one lane from another: every lane reads the whole area bus from
+the rotator, the same ``vertical_scale`` and the same valid flags. The order
+is therefore set where global placement starts. After the first pass and the
+pins, ``seed_lanes`` finds each lane's cells from its registers (the lane's
+own and the selector's output register of that lane, 99 a lane), walking
+back from their data pins through logic to the next register, and keeps a
+cell that feeds only one lane's registers. It places them at random points
+of the lane's band: 16 bands of 7.83 um from north to south, lane 0 at the
+top, each with a selector box from x = 92 to 128 um (the selector's logic of
+the lane) and a lane box from 128 to 184 um (the lane and the lane's slice of
+the selector's output register). The timing-driven pass then starts from
+those places (``-skip_initial_place``) and moves every cell by its
+connections; nothing fences the lanes. The walk found 30,704 lane cells and
+17,253 selector cells. Only a level whose settings give
+``::place(lane_boxes)`` runs it, so the 12-lane flow is unchanged.
+
+Run L4 placed the same netlist with the seeds::
+
+    core_clk  WNS     10.8 ps  TNS        0.0 ps  failing endpoints 0
+    in_clk    WNS    391.4 ps  TNS        0.0 ps  failing endpoints 0
+
+    lane  0 ... 15: 120.1 112.9 102.4  98.3  91.4  86.2  80.3  69.7
+                     58.3  48.0  36.3  23.4  11.4  10.0  11.1  11.5
+    lane order: 2 lanes north of the lane before them
+
+Lanes 0 to 13 fall in order from north to south across the east part.
+Lanes 12 to 15 share the southern end, within 1.6 um of each other in mean
+height, and the cells of lanes 13 to 15 spread west along the strip south of the bank
+block, where rows were free. Placed slack improved from +5.4 to +10.8 ps at
+SS, and the worst paths moved from the lanes' ``dose`` registers to the
+track unit's 24-bit start accumulator (``u_track.start_x``), which the lane
+count does not change. The global placement estimate read -277.8 ps (L3:
+-84.3 ps) before repair, and repair ended with 69,759 cells (L3: 71,084).
+Utilization at placement is 48.0% (L3: 48.3%), and the density by region
+stays within 41.1% (south) and 47.4% (north).
