@@ -45,6 +45,16 @@ set hold_margin 5
 set setup_floor 40
 set rounds      10
 
+# Setup misses left by detailed route are mended first, by swapping a cell
+# of each failing path to a faster threshold voltage (R to L, L to SL), the
+# stage of the path with the largest delay first. A swap keeps the layout
+# as well, and it takes delay off every path through the cell, the short
+# ones too, so a cell is swapped only where its hold slack at FF is at least
+# hold_floor. The hold rounds below then mend what falls under hold_margin,
+# and they touch no cell with less than setup_floor of setup slack.
+set setup_target 5
+set hold_floor   15
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -88,6 +98,75 @@ proc worst_setup {inst} {
     }
     return $worst
 }
+
+proc faster_master {master} {
+    set name [$master getName]
+    if {[string match *_SL $name]} { return NULL }
+    foreach {from to} {_L _SL _R _L} {
+        if {[string match *$from $name]} {
+            return [$::db findMaster [string range $name 0 end-[string length $from]]$to]
+        }
+    }
+    return NULL
+}
+
+proc worst_hold {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {![llength $pin]} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Data-path cells of a setup path, each with its output pin and its stage
+# delay, the slowest stage first
+proc path_stages {path} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            lappend stages [list $inst [get_full_name $pin] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 2 $stages]
+}
+
+set faster 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_target -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set records [lmap path $paths { path_stages $path }]
+    set swapped 0
+    set done [dict create]
+    foreach record $records {
+        foreach stage $record {
+            lassign $stage inst pin
+            if {[dict exists $done [$inst getName]]} break
+            if {[[$inst getMaster] isBlock]} continue
+            set master [faster_master [$inst getMaster]]
+            if {$master eq "NULL"} continue
+            if {[[[$inst findITerm [lindex [split $pin /] end]] getNet] getSigType] eq "CLOCK"} continue
+            if {[worst_hold $inst] < $hold_floor} continue
+            $inst swapMaster $master
+            dict set done [$inst getName] 1
+            incr swapped
+            break
+        }
+    }
+    incr faster $swapped
+    puts "eco: setup round $round, [llength $records] setup paths under $setup_target ps, $swapped cells swapped"
+    if {!$swapped} break
+}
+puts "eco: $faster cells swapped to a faster threshold voltage"
 
 set swaps 0
 for {set round 1} {$round <= $rounds} {incr round} {
