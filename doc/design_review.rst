@@ -86,7 +86,7 @@ R5      After an ingress reset alone a pending       serious  A window restart c
 The plan of the derivative ``stripe_splitter_16`` (section 7.6 and section 8
 of the specification) was reviewed once in the same way, and the plan was
 changed where a finding held. The table gives each finding with the run that
-covers it. Runs L1 to LX1 are recorded in "Runs L1 to LX1: 16-lane
+covers it. Runs L1 to LX3 are recorded in "Runs L1 to LX3: 16-lane
 derivative".
 
 ======= ============================================ ======== ============================================ ======================================
@@ -95,18 +95,18 @@ Finding Failing case                                 Severity Fix               
 D1      ``make signoff`` built only the 12-lane      serious  ``make signoff`` builds and signs off both   CI (both levels' bench, coverage,
         block, so from a clean checkout the                   levels in turn, and CI runs both levels'     mutants, four-state, placement and
         derivative had no database and could not be           checks, their flows side by side.            ``--early`` checks); the derivative's
-        signed off.                                                                                        ``make signoff`` steps (runs LF1, LX1)
+        signed off.                                                                                        ``make signoff`` steps (runs LF1, LF2)
 D2      At 16 lanes the first egress word fills in   serious  The latency stays exactly 12 core cycles,    the locked bench at 16 lanes, which
         one cycle, so the RTL could give a latency            held in the RTL if needed. The RTL gives 12  asserts 12 on every track of every
         of 11 and the sequencer's timing would                with no change.                              run (run L1: ``track_latency`` 12)
         differ between the blocks.
 D3      The rotator nets grow by about 14% in        serious  The placement, tree and global-route         ``make stage_margins`` and
         length and 33% in lane loads, so margins set          margins are measured on the derivative's     ``make correlation`` on the
-        on the 12-lane runs can be smaller than the           first full pass and kept in its settings,    derivative's first full pass (run LF1)
+        on the 12-lane runs can be smaller than the           first full pass and kept in its settings,    derivative's first full passes (LF1, LF2)
         slack that the derivative loses.                      and its RC fit is checked against its own
                                                               extraction.
 D4      The core of 185.76 by 123.12 um would sit at minor    The core starts at 187.92 by 125.28 um       utilization on the first full pass
-        53.1% with the 12-lane growth of 1.159.               (51.5%) and is derived again from the first  (``make check_final``, run LF1)
+        53.1% with the 12-lane growth of 1.159.               (51.5%) and is derived again from the first  (``make check_final``: 50.3% LF1, 49.9% LF2)
                                                               full pass.
 D5      A 4,088-beam track ends mid-word at 16       minor    None: a track's length is given in cycles,   every ``_16`` case (``egr_start`` and
         lanes.                                                so at 16 lanes every cycle fills exactly     word counts compared)

@@ -502,6 +502,13 @@ the cells of the last three spread west under the bank block. The report
 height. The worst placed paths then run within the track unit, and every
 lane path has more slack (run L4).
 
+The outline is derived again from the first full pass with the lanes in
+order (run LF2): 11,752 um2 of cells, taps and banks at 52% and 1.5:1, on
+the 2.16 um grid, give a core of 185.76 by 123.12 um (86 by 57 steps, 51.4%)
+and a die of 190.08 by 127.44 um, 24,224 um2, which is the derivative's
+outline from then on. ``flow/check_floorplan.tcl`` prints that derivation
+for any database. On that core the derivative placed at +11.5 ps (run L5).
+
 8 Sizing
 ========
 

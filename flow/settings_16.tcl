@@ -16,10 +16,12 @@ set ::synth(defines)            {SPLITTER_LANES=16}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# First estimate: 12,140 um2 of cells, taps and banks at 52 % use and 1.5:1,
-# on the 2.16 um grid (87 by 58 steps)
-set ::floorplan(core_width)     187.92
-set ::floorplan(core_height)    125.28
+# Derived from the first full pass with the lanes in order (run LF2): 11,752
+# um2 of cells, taps and banks at 52 % use and 1.5:1, on the 2.16 um grid
+# (86 by 57 steps, 51.4 %); die 190.08 by 127.44 um, 24,224 um2. The first
+# passes ran on the planning estimate's 187.92 by 125.28 um.
+set ::floorplan(core_width)     185.76
+set ::floorplan(core_height)    123.12
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -29,4 +31,17 @@ set ::floorplan(core_height)    125.28
 # x range in um of each band's selector box, east of the rotator, and of its
 # lane box, which holds the lane and its slice of the selector's output
 # register.
-set ::place(lane_boxes)         {selector {92 128} lane {128 184}}
+set ::place(lane_boxes)         {selector {92 128} lane {128 182}}
+
+# Stage margins measured on run LF2 (specification, section 7.6). Placement
+# to the tree lost 12.7 ps on core_clk and 41.3 ps on in_clk beyond the
+# skew that placement allowed for, most of it to the tree stage's hold
+# repair, so each clock's allowance is the whole measured loss.
+set ::place(tree_skew,core_clk) 33
+set ::place(tree_skew,in_clk)   92
+
+# The tree stage's margin of 20 ps held: global route gained 17.5 ps on
+# core_clk and 3.0 ps on in_clk. The global-route margin is the 95th
+# percentile of the estimate's optimism on the pass's own route, 34.2 ps.
+set ::cts(setup_margin)         20
+set ::groute(setup_margin)      35

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. derivative_16.rst : runs L1 to LX1, the 16-lane derivative
+.. derivative_16.rst : runs L1 to LX3, the 16-lane derivative
 .. ============================================================================
 
 ==========================================
-Runs L1 to LX1: 16-lane derivative
+Runs L1 to LX3: 16-lane derivative
 ==========================================
 
 1 Runs
@@ -26,6 +26,17 @@ L3   5334bed     ``make place LEVEL=stripe_splitter_16``: floorplan and placemen
                  the first core
 L4   82d64d2     ``make place LEVEL=stripe_splitter_16 THREADS=6``: the lanes start
                  global placement in lane order
+LF1  5c0193c     ``make signoff SIGNOFF_LEVELS=stripe_splitter_16 THREADS=8`` from a
+                 clean checkout into an empty ``build/``: first full pass on the
+                 floorplan of L3, with the sign-off run LX1 and the project's scripts
+LF2  82d64d2     the same on the floorplan of L4 (lanes in order), from a clean
+                 checkout into an empty ``build/``; the ECO stage stopped at -4.0 ps of
+                 setup and was run again with ``flow/eco.tcl`` of commit 01a6f97,
+                 and the pass went on from there; sign-off run LX2 inside it
+LX3  82d64d2     ``signoff run signoff/stripe_splitter_16.toml -j 6`` on LF2's
+                 database again, with the derivative's misses in ``signoff/pending``
+L5   this record ``make place LEVEL=stripe_splitter_16 THREADS=6`` on the fixed
+                 outline with the measured margins
 ==== =========== ==========================================================================
 
 2 Bench, coverage and mutants (L1)
@@ -186,3 +197,130 @@ count does not change. The global placement estimate read -277.8 ps (L3:
 -84.3 ps) before repair, and repair ended with 69,759 cells (L3: 71,084).
 Utilization at placement is 48.0% (L3: 48.3%), and the density by region
 stays within 41.1% (south) and 47.4% (north).
+
+6 First full passes (LF1, LF2)
+==============================
+
+Both passes ran from a clean checkout into an empty ``build/`` with 8
+threads, on the core of 187.92 by 125.28 um. LF1 used the floorplan of run
+L3, LF2 that of run L4, with the lanes in order. The detailed routes did not
+run at the same time. The table compares them with the 12-lane release
+(runs F16, X16); the sign-off figures of LF2 are those of run LX3, on the
+same database.
+
+================================== ============ ============ ============
+Figure                             LF1, LX1     LF2, LX3     F16, X16
+================================== ============ ============ ============
+Placed slack core_clk (ps)         +5.4         +10.8        n/a
+Tree stage core_clk (ps)           +20.2        -1.9         n/a
+Global route core_clk (ps)         +16.2        +15.6        +19.1
+Global-route wire length (um)      598,605      707,854      510,269
+Delay cells from the tree stage    2,087        1,722        n/a
+Detailed route, elapsed            52 min       67 min       43 min
+Detailed route, peak memory        28.8 GB      30.3 GB      23.0 GB
+Detailed route, violations left    0            0            0
+ECO: setup after route (ps)        +24.3        -4.0, +6.5   n/a
+Cells after finish                 75,022       73,548       61,326
+Utilization (cells, taps, banks)   50.3%        49.9%        n/a
+SLVT share                         22.6%        22.8%        n/a
+Routed wire length (um)            473,671      575,060      n/a
+Setup SS, func (ps)                +24.3        +9.3         +42.2
+Hold FF, func (ps)                 +2.8         -9.2         +4.0
+Power at TT, workload (mW)         87.1         87.9         n/a
+Sign-off verdict                   PASS, 28     FAIL, 3      PASS, 28
+================================== ============ ============ ============
+
+LF1 signed off at once (``SIGNOFF PASS stripe_splitter_16: 28 passed``),
+with hold at SS +13.1 ps, at TT +8.3 ps and at FF +2.8 ps, and setup at TT
++200.2 ps and FF +283.7 ps. IR drop was 1.13% on VDD (7.9 mV) and 1.02% on
+VSS. Of the project's 23 steps 21 passed: the correlation (48.5%, 95th
+percentile 27.4 ps) and the stage margins (in_clk lost 33.1 ps from the tree
+to global route against 20 ps) failed. The scan shift passed through all 16
+chains (6,137 flops, 454 shifts), and the four-state run read no unknown in
+400 core and 320 ingress samples.
+
+LF2's ECO stage found -4.0 ps of setup after detailed route, the first miss
+of that stage in any run, and stopped, as it must. Global route had read
++15.6 ps, so detailed route lost 19.6 ps, more than the global-route margin
+of 15 ps. The stage then gained a setup round (commit 01a6f97): a cell of
+each path under 5 ps is swapped to a faster threshold voltage, the slowest
+stage first, where the cell has at least 15 ps of hold slack. Ten swaps gave
++6.5 ps, and the hold rounds after them 15 swaps to +5.2 ps. The sign-off
+command then read +9.3 ps of setup at SS and failed three checks::
+
+    slack       hold/func/FF -0.009155 ns, trk_word[47] to u_track.s0_word[47]$_DFF_P_/D;
+                9 of 12849 endpoints miss (7 at SS, 6 at TT)
+    clocks      port_skew/func/SS/core_clk 0.056099 ns (at most 0.05),
+                g_lane[13].u_lane.lower_row[9]$_DFF_P_/CLK; 6 of 157 port registers over
+    clocks      slew/func/TT 127.72 ps (at most 60), u_track.release_block$_SDFF_PN1_/CLK
+    electrical  slew/func/SS 2 pins over; worst _106464_/A1 0.3257 ns (at most 0.32)
+
+The flow's ECO stage read every hold path at +5.2 ps or more, so the hold
+miss on the track word inputs is a difference between the flow's and the
+command's view of those port paths, larger than release 1.4's 1.6 ps; its
+cause is not found yet. The four misses are in ``signoff/pending`` under
+``stripe_splitter_16``, and run LX3 read them as open (``SIGNOFF OPEN
+stripe_splitter_16 (not signed off): 26 passed; open: slack, clocks,
+electrical``). LX3 read setup at TT +196.3 ps and FF +277.7 ps, hold at SS
+-8.2 ps and TT -9.0 ps, and an IR drop of 1.02% (7.1 mV). Of the project's 23
+steps 20 passed; the sign-off step, the correlation (59.6%, 95th percentile
+34.2 ps) and the stage margins (placement to the tree lost 12.7 ps on
+core_clk and 41.3 ps on in_clk against 10 ps) failed. The scan shift, the
+four-state run (0 unknown), the scan enable timing, the ECO's reading
+against the final extraction (0 of 2,116 endpoints over 1 ps), the kit's RC
+and the floorplan, chain and SLVT targets passed.
+
+The lanes in order cost wire. Global route needed 18% more wire than LF1
+and detailed route 21% more, with the timing at global route unchanged. On
+the placed databases the increase is in the nets of one to eight loads
+inside the lanes and the selector (264,338 against 195,540 um of
+half-perimeter), while the area bus from the rotator grew by 2,000 um. A
+band of 7.83 um holds a lane of about 280 um2 of cells, so each lane is
+stretched over some 80 um from west to east. The plan's order north to south
+in 16 bands therefore makes every lane long and thin. Two columns of eight
+bands would halve that; it is not tried here.
+
+7 Margins, RC fit and outline
+=============================
+
+The stage margins measured on LF2, the pass with the planned floorplan, are
+kept in ``flow/settings_16.tcl``: a tree skew of 33 ps on core_clk and 92 ps
+on in_clk at placement (the whole measured loss; the 12-lane block uses 20
+and 50), the tree stage's margin of 20 ps, which held (global route gained
+17.5 and 3.0 ps), and a global-route setup margin of 35 ps, the 95th
+percentile of the estimate's optimism on LF2's own route (34.2 ps; 15 ps
+in the 12-lane block). No full pass has run with them yet.
+
+The RC fit was checked against LF2's extraction (``make estimate_fit
+correlation_estimate_fit``). Refitted to LF2, the estimate put 560 of the
+worst 1,000 endpoints within 20 ps (56.0%, 95th percentile 26.4 ps), against
+596 (59.6%, 34.2 ps) with the fit that the flow keeps. The share within
+20 ps, the project's figure, fell, so the fit is not changed; the narrower
+tail is noted for the closure.
+
+The outline is derived again from LF2 by ``flow/check_floorplan.tcl``:
+11,752 um2 of cells, taps and banks at 52% and 1.5:1, on the 2.16 um grid,
+ask for a core of 185.76 by 123.12 um (86 by 57 steps, 51.4%) and a die of
+190.08 by 127.44 um, 24,224 um2 (LF1's 11,837 um2 asked for 185.76 by
+125.28 um). The derivative's settings take that core. It is 690 um2 less
+die than the first passes' 24,914 um2.
+
+Run L5 (``make place LEVEL=stripe_splitter_16 THREADS=6`` at the commit
+that sets the outline and the margins) placed the derivative on that core:
+core_clk +11.5 ps and in_clk +335.3 ps at SS, the lanes in order but for
+one pair at the southern end, utilization 49.3% at placement and the density
+by region between 43.1% (south) and 51.4% (west).
+
+8 What stays open
+=================
+
+- The derivative is not signed off: LX3 fails hold on the track word inputs
+  (-9.2 ps at FF), the port skew of core_clk (56.1 against 50 ps), one clock
+  pin's slew at TT and two pins' slew at SS. LF1, without lane order, passed
+  every check.
+- The lanes in order cost 21% of routed wire and 19.6 ps of setup in
+  detailed route. Two columns of eight bands are the next thing to try.
+- The correlation misses its target on both passes (48.5% and 59.6%), and
+  the stage margins failed on both; the margins now in the settings are
+  untried.
+- No full pass has run on the fixed outline.
