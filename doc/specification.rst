@@ -289,6 +289,16 @@ the worst 2,116 setup endpoints of F10 (run Q3), so the floor has only to
 cover what one swap costs the paths through the cell: up to 36.6 ps at SS,
 for a launching ``SDFHx1`` from L to R, the largest of F10's 16 swaps.
 
+Before the hold rounds, the ECO stage mends setup misses that detailed route
+leaves: on each path under 5 ps of setup slack it swaps one cell to a faster
+threshold voltage (R to L, L to SL), the slowest stage of the path first,
+where the cell has at least 15 ps of hold slack, and repeats on what still
+misses. The first run that needed it was the derivative's pass LF2, which
+went from -4.0 to +6.5 ps with ten swaps ("Runs L1 to LX3: 16-lane
+derivative"); where setup is met the round swaps nothing. The hold floor of
+15 ps is set above the 5 ps hold margin and is not yet measured against what
+one faster swap takes from a hold path.
+
 5 Crossings
 ===========
 

@@ -109,4 +109,10 @@ X16 Release 1.4           3d0b510     sign-off  +42.2    n/a    0.0    +4.0     
 L1  16-lane derivative    5334bed     RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
 L2  16-lane derivative    5334bed     synthesis n/a      n/a    n/a    n/a      n/a  n/a    8,530 71,053
 L3  16-lane derivative    5334bed     placement +5.4     +424.8 0.0    n/a      n/a  n/a    9,125 71,084
+L4  16-lane derivative    82d64d2     placement +10.8    +391.4 0.0    n/a      n/a  n/a    9,043 69,759
+LF1 16-lane derivative    5c0193c     final     +24.3    +416.9 0.0    +2.8     0    0      9,482 75,022
+LX1 16-lane derivative    5c0193c     sign-off  +24.3    n/a    0.0    +2.8     0    0      9,482 75,022
+LF2 16-lane derivative    82d64d2     final     +9.3     +362.5 0.0    +5.2     0    0      9,396 73,548
+LX3 16-lane derivative    82d64d2     sign-off  +9.3     n/a    0.0    -9.2     0    0      9,396 73,548
+L5  16-lane derivative    43f2b73     placement +11.5    +335.3 0.0    n/a      n/a  n/a    9,026 69,698
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

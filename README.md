@@ -32,6 +32,8 @@ that the flow's report reads at +6.2 ps (the flow's worst is +5.6 ps): the
 command picks the port budgets' reference pin with the extraction loaded.
 The block is **not signed off** while the correlation target stays open.
 The record is "Runs Q12 to X16: release 1.4" in `runs/`.
+The 16-lane derivative `stripe_splitter_16` is in its first full pass and
+is not signed off; see "Derivative with 16 lanes" below.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
@@ -235,6 +237,56 @@ delay cells. `build/` is the output folder. In the release run, `make
 signoff` took 109 minutes from an empty `build/` on 15 cores, with the flow
 on 8 threads and the CI run sharing the machine up to global route, and
 detailed routing took 43 minutes and peaked at 23.0 GB (run F16).
+
+## Derivative with 16 lanes
+
+The level `stripe_splitter_16` is the same RTL with `SPLITTER_LANES=16`, so
+that a row of 4,096 beams takes 256 cycles. It is in its first full pass and
+is **not signed off**; its closure follows on the fixed outline. The record
+is "Runs L1 to LX3: 16-lane derivative" in `runs/`, and the figures below
+come from the runs named in the table.
+
+- RTL and bench: the locked bench passes all twelve runs at 16 lanes, with
+  row cycles 256 and track latency 12 (run L1, commit 5334bed). Coverage is
+  100% of lines and branches; mutants 30 of 30 and control 19 of 20, the
+  survivor proved equivalent at 12 lanes by `make window_proof`. The 12-lane
+  netlist is byte for byte that of release 1.4 (57,948 cells, run L2).
+- Floorplan: the bank block keeps its columns near the west edge, centred
+  vertically; the lanes start global placement in lane order, north to
+  south across the east part (`flow/lane_order.tcl`). Placed slack at SS
+  was +10.8 ps (run L4) and +11.5 ps on the fixed outline (run L5).
+- First full passes, commit 5c0193c without lane order (LF1, LX1) and
+  82d64d2 with it (LF2, LX3, the ECO stage of commit 01a6f97). LF1 gave
+  SIGNOFF PASS with 28 checks. LF2 gives SIGNOFF OPEN: hold on the track
+  word inputs misses by 9.2 ps at FF, the core_clk port skew is 56.1 against
+  50 ps, one clock pin's slew at TT and two pins' slew at SS are over; each
+  is a row in `signoff/pending`.
+- Fixed outline, from LF2: core 185.76 by 123.12 um, die 190.08 by 127.44
+  um, 24,224 um2, in `flow/settings_16.tcl` and the specification's section
+  7.6. No full pass has run on it yet.
+
+| Figure | LF1, LX1 | LF2, LX3 |
+| --- | --- | --- |
+| Setup at SS, TT, FF (ps) | +24.3, +200.2, +283.7 | +9.3, +196.3, +277.7 |
+| Hold at SS, TT, FF (ps) | +13.1, +8.3, +2.8 | -8.2, -9.0, -9.2 |
+| Cells after finish | 75,022 | 73,548 |
+| Utilization (cells, taps, banks) | 50.3% | 49.9% |
+| IR drop, VDD | 1.13% | 1.02% |
+| Power at TT, workload | 87.1 mW | 87.9 mW |
+| Routed wire | 473,671 um | 575,060 um |
+| Correlation, worst 1,000 endpoints | 48.5% | 59.6% |
+| Detailed route | 52 min, 28.8 GB | 67 min, 30.3 GB |
+
+Open: the four sign-off misses of LX3; the correlation (59.6% against 95%)
+and the stage margins on both passes, with the measured margins now in the
+settings but untried; the lanes in order cost 21% of routed wire and 19.6
+ps of setup in detailed route, and two columns of eight bands are the next
+thing to try; the cause of the hold miss on the input ports, which the
+flow's ECO stage read at +5.2 ps. CI runs the derivative's lock, design,
+bench, coverage, mutants and four-state checks, its flow through placement
+beside the 12-lane block's, and its `--early` check; its route and sign-off
+run only in `make signoff`, which took about two hours for the derivative
+(run LF1).
 
 ## Release 1.4
 
