@@ -87,17 +87,20 @@ proc path_cells {path} {
     return $cells
 }
 
-proc worst_setup {inst} {
+# Worst slack over a cell's pins, slack_max (setup) or slack_min (hold)
+proc worst_slack {inst property} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins -quiet [$iterm getName]]
         if {![llength $pin]} continue
-        set slack [get_property $pin slack_max]
+        set slack [get_property $pin $property]
         if {$slack ne "" && $slack < $worst} { set worst $slack }
     }
     return $worst
 }
+proc worst_setup {inst} { return [worst_slack $inst slack_max] }
+proc worst_hold {inst} { return [worst_slack $inst slack_min] }
 
 proc faster_master {master} {
     set name [$master getName]
@@ -110,17 +113,6 @@ proc faster_master {master} {
     return NULL
 }
 
-proc worst_hold {inst} {
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins -quiet [$iterm getName]]
-        if {![llength $pin]} continue
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
 
 # Data-path cells of a setup path, each with its output pin and its stage
 # delay, the slowest stage first
