@@ -287,6 +287,12 @@ bench, coverage, mutants and four-state checks, its flow through placement
 beside the 12-lane block's, and its `--early` check; its route and sign-off
 run only in `make signoff`, which took about two hours for the derivative
 (run LF1).
+`.ci/run` from a fresh clone of commit 43f2b73 with an empty HOME passed
+12 of 12 steps in 16 minutes; the 12-lane synthesis there gave 57,956 cells
+with the banks (57,948 without), as in release 1.4, and the derivative placed
+at +11.5 ps with the lanes in order. The commits after it change the
+documents and regroup two procedures of `flow/eco.tcl`, which CI does not
+run and which gave the same swaps on LF2's database.
 
 ## Release 1.4
 
