@@ -78,3 +78,8 @@ max = 256
 [[goal]]
 figure = "bench_track_latency"
 max = 15
+
+# Outline, fixed from the derivative's first full pass at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24300
