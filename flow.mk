@@ -98,17 +98,17 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha $(SYNTH) | platform
 	@grep -E "^(CHECK|scan|taps|floorplan)" $(BUILD_DIR)/floorplan/floorplan.log
 
 gplace: $(GPLACE)
-$(eval $(call content_stamp,gplace,floorplan,flow/gplace.tcl flow/lane_order.tcl))
+$(eval $(call content_stamp,gplace,floorplan,flow/gplace.tcl))
 $(GPLACE): $(STAMPS)/gplace.sha $(FLOORPLAN) | platform
 	@mkdir -p $(BUILD_DIR)/place
 	$(RUN) $(OPENROAD) -exit -no_init flow/gplace.tcl > $(BUILD_DIR)/place/gplace.log 2>&1 || (grep -E "CHECK|ERROR|Error" $(BUILD_DIR)/place/gplace.log | tail -20; tail -5 $(BUILD_DIR)/place/gplace.log; exit 1)
 	@grep -E "^(CHECK|core_clk|in_clk|gplace)" $(BUILD_DIR)/place/gplace.log
 
 place: $(PLACE) check_floorplan
-$(eval $(call content_stamp,place,gplace,flow/place.tcl flow/lane_order.tcl))
+$(eval $(call content_stamp,place,gplace,flow/place.tcl flow/lanes.tcl))
 $(PLACE): $(STAMPS)/place.sha $(GPLACE) | platform
 	$(RUN) $(OPENROAD) -exit -no_init flow/place.tcl > $(BUILD_DIR)/place/place.log 2>&1 || (grep -E "CHECK|ERROR|Error" $(BUILD_DIR)/place/place.log | tail -20; tail -5 $(BUILD_DIR)/place/place.log; exit 1)
-	@grep -E "^(CHECK|core_clk|in_clk|density|lane order|place)" $(BUILD_DIR)/place/place.log
+	@grep -E "^(CHECK|core_clk|in_clk|density|lanes|place)" $(BUILD_DIR)/place/place.log
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design

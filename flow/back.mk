@@ -24,6 +24,10 @@ SPEFS      = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final/$(DESIGN)_$(corner).
 ECO        = $(BUILD_DIR)/route/5_3_eco.odb
 REPORTS    = $(BUILD_DIR)/report
 
+# Detailed route peaks at 24 to 30 GB, so no two run at once on one machine:
+# each waits for this lock.
+ROUTE_LOCK ?= /tmp/stripe_splitter.route.lock
+
 # Runs a stage script (with optional variables) and shows the tail of its log
 # when it fails
 define stage
@@ -60,7 +64,7 @@ $(GROUTE): $(STAMPS)/groute.sha $(CTS)
 droute: $(DROUTE)
 $(eval $(call content_stamp,droute,groute,flow/droute.tcl))
 $(DROUTE): $(STAMPS)/droute.sha $(GROUTE)
-	$(call stage,flow/droute.tcl,$(BUILD_DIR)/route/droute.log)
+	$(call stage,flow/droute.tcl,$(BUILD_DIR)/route/droute.log,flock $(ROUTE_LOCK))
 	@grep -E "^droute:" $(BUILD_DIR)/route/droute.log
 
 eco: $(ECO)
@@ -286,13 +290,19 @@ eco_floor_cut: eco_floor
 .PHONY: swap_cost clock_estimate
 swap_cost: $(ECO)
 	@mkdir -p $(REPORTS)
-	$(foreach stage,route eco,STAGE=$(stage) $(RUN) $(OPENROAD) -exit -no_init flow/report/swap_cost.tcl > $(REPORTS)/swap_cost_$(stage).log 2>&1 || { tail -5 $(REPORTS)/swap_cost_$(stage).log; exit 1; };)
-	awk -F'\t' 'NR == FNR { master[$$1] = $$2; slack[$$1] = $$3; next } \
+	$(foreach side,setup hold,$(foreach stage,route eco,SIDE=$(side) STAGE=$(stage) $(RUN) $(OPENROAD) -exit -no_init flow/report/swap_cost.tcl \
+	    > $(REPORTS)/swap_cost_$(stage)_$(side).log 2>&1 || { tail -5 $(REPORTS)/swap_cost_$(stage)_$(side).log; exit 1; };))
+	$(call swap_join,setup,$(REPORTS)/swap_cost_route.tsv,$(REPORTS)/swap_cost_eco.tsv) > $(REPORTS)/swap_cost.rpt
+	$(call swap_join,hold,$(REPORTS)/swap_cost_route_hold.tsv,$(REPORTS)/swap_cost_eco_hold.tsv) > $(REPORTS)/swap_cost_hold.rpt
+	@tail -1 $(REPORTS)/swap_cost.rpt
+	@tail -1 $(REPORTS)/swap_cost_hold.rpt
+
+# Joins the two readings of one side: each swapped cell's slack before and
+# after its swap, and the largest loss
+swap_join = awk -F'\t' -v side=$(1) 'NR == FNR { master[$$1] = $$2; slack[$$1] = $$3; next } \
 	    ($$1 in master) && master[$$1] != $$2 { swaps++; cost = slack[$$1] - $$3; if (cost > worst) worst = cost; \
 	        printf "%s\t%s -> %s\tbefore %.1f\tafter %.1f\tcost %.1f ps\n", $$1, master[$$1], $$2, slack[$$1], $$3, cost } \
-	    END { printf "swap_cost: %d swaps, largest cost %.1f ps\n", swaps, worst }' \
-	    $(REPORTS)/swap_cost_route.tsv $(REPORTS)/swap_cost_eco.tsv > $(REPORTS)/swap_cost.rpt
-	@tail -1 $(REPORTS)/swap_cost.rpt
+	    END { printf "swap_cost: %s, %d swaps, largest cost %.1f ps\n", side, swaps, worst }' $(2) $(3)
 
 # Late clock arrival at the track and address units' registers, estimate less
 # extraction, averaged by the clock branch that drives them. An analysis.

@@ -103,7 +103,68 @@ proc leaf_drivers {root} {
     return $drivers
 }
 
+# ------------------------------------------------------------------------------
+# Register clock pins off the leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a register on a branch net that drives leaf
+# buffers. In run LF2, u_track.release_block hung on a core_clk_regs branch
+# that spans the core's height with 13 leaf buffers, and its clock pin read
+# 127.7 ps of slew at TT against 60 ps (run LF1 left one on a short branch of
+# u_selector.quad_clk, which met the limit). Each such register gets a leaf
+# buffer of its own beside it, of the branch's leaf buffers' cell and driven
+# from the branch, so that it is clocked through as many buffers as the
+# registers of the leaves beside it, on a short wire. A first try moved each
+# onto the nearest leaf below its branch, which lay up to 38.5 um away.
+proc branch_registers {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set buffers {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match BUF* [$master getName]]} {
+                # Tree buffers drive a net; the builder's dummy loads do not.
+                if {[[$inst findITerm Y] getNet] ne "NULL"} { lappend buffers $inst }
+            } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $buffers] && [llength $registers]} { lappend found [list $net $buffers $registers] }
+    }
+    return $found
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach item [branch_registers $block] {
+    lassign $item net buffers registers
+    set master [[lindex $buffers 0] getMaster]
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found px py
+        set name [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]
+        set buffer [odb::dbInst_create $block $master clkbuf_branch_$name]
+        $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set leaf [odb::dbNet_create $block clknet_branch_$name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm Y] connect $leaf
+        $iterm disconnect
+        $iterm connect $leaf
+        incr moved
+        puts [format "cts: %s off branch %s onto a leaf buffer %s of its own" [$inst getName] [$net getName] [$master getName]]
+    }
+}
+set left [llength [branch_registers $block]]
+puts "cts: $moved register clock pins moved from branches to leaf buffers of their own, $left branches with registers left"
+if {$left} { error "cts: registers left on branch nets" }
+
 set bank_buffer [[ord::get_db] findMaster $root_buffer]
 foreach item $bank_clocks {
     lassign $item inst pin root_name
@@ -313,11 +374,9 @@ puts "cts: chain links between different clock leaves: $joins_before before, $jo
 # Port budgets count from the mean register clock arrival, so the constraints
 # are read again once the trees exist.
 set ::clock_tree_built 1
-read_constraints func
-note_port_references
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_budgets func {estimate_parasitics -placement}
+unset_case_analysis [get_ports scan_en]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

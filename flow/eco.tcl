@@ -14,12 +14,12 @@ foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liber
 foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
 read_db $output/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints func
-note_port_references
 setup_parasitics
 set_propagated_clock [all_clocks]
-read_spef -corner slow $output/5_2_route.spef
-read_spef -corner fast $output/5_2_route.spef
+read_budgets func {
+    read_spef -corner slow $::build/route/5_2_route.spef
+    read_spef -corner fast $::build/route/5_2_route.spef
+}
 
 # scan_en is left free in the flow, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]

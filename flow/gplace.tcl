@@ -17,15 +17,7 @@ load_checkpoint $::build/floorplan/2_floorplan.odb
 global_placement -skip_io -density $::place(density) -pad_left 1 -pad_right 1
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
-# A level with lane boxes starts its lanes in lane order, and the
-# timing-driven pass then begins from those places.
-set start {}
-if {[info exists ::place(lane_boxes)]} {
-    source flow/lane_order.tcl
-    seed_lanes [ord::get_db_block]
-    set start -skip_initial_place
-}
-global_placement {*}$start -timing_driven -routability_driven -density $::place(density) -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::place(density) -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Checks and checkpoint

@@ -15,10 +15,9 @@ foreach lib [concat $::platform(liberty,SS) $::platform(macro_lib)] { read_liber
 foreach lib [concat $::platform(liberty,FF) $::platform(macro_lib)] { read_liberty -corner fast $lib }
 read_db $::build/cts/4_cts.odb
 set ::clock_tree_built 1
-read_constraints func
-note_port_references
 setup_parasitics
 set_propagated_clock [all_clocks]
+read_budgets func {estimate_parasitics -placement}
 
 # The stage routes with the settings' options alone.
 if {[info exists ::env(ROUTER_OPTIONS)]} { error "groute: ROUTER_OPTIONS screens a finished netlist, the stage routes with the settings" }
@@ -43,7 +42,10 @@ set hold_margin  10
 # Global route stops with an error while any overflow is left, so a finished
 # stage has none.
 route_globally $output/congestion.rpt
-estimate_parasitics -global_routing
+
+# The port budgets' reference pins are picked again on the routed estimate.
+read_budgets func {estimate_parasitics -global_routing}
+unset_case_analysis [get_ports scan_en]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -22,6 +22,20 @@ set ::hold_cell_delay [dict create \
     HB4xp67_ASAP7_75t_R 40.2 HB3xp67_ASAP7_75t_R 31.5 \
     HB2xp67_ASAP7_75t_R 23.4 HB1xp67_ASAP7_75t_R 15.9]
 
+# Constraints read as the sign-off command reads them: the parasitics first,
+# so that at_mean_arrival picks each clock's reference pin on them, and again
+# after, since a load that the constraints set is timed wrongly until the
+# parasitics are read again. parasitics is a script, such as
+# {estimate_parasitics -placement} or the session's read_spef calls. An
+# estimate tells clock nets from the clocks that the constraints create, so
+# a session that estimates reads the constraints once before it as well.
+proc read_budgets {mode parasitics} {
+    if {[string match estimate_parasitics* [string trim $parasitics]]} { read_constraints $mode }
+    uplevel #0 $parasitics
+    read_constraints $mode
+    uplevel #0 $parasitics
+}
+
 proc hold_cell_counts {} {
     set counts [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -94,6 +108,18 @@ proc repair_hold {margin} {
 # Setup and the slow corner keep the constraints' values. Restating an input
 # delay with its own clock and reference pin is the one change that the
 # procedures of the sign-off command's sdc.tcl allow.
+#
+# The pick follows the parasitics of the moment. In release 1.5's first
+# passes the flow picked right after reading the constraints, before any
+# parasitics were read or estimated, while the sign-off command reads the
+# extraction first: on run LF2's final database the flow's pin for core_clk
+# lay 23.0 ps from the pin that the command's FF session picks, and the track
+# word inputs read +20.7 ps of FF hold against the command's -9.2 ps. Picked
+# after the extraction, the same session read -9.2 ps on the track word, pixel
+# and scan inputs alike, as the command did. So align_port_holds picks again
+# at every call, on the parasitics that the repair after it uses, and the
+# stages read their constraints between two readings of the parasitics
+# (read_budgets), as the command does.
 proc note_port_references {{corner fast}} {
     if {![array exists ::clock_arrival::chosen]} { error "hold: the constraints picked no reference pin" }
     array unset ::port_reference
@@ -125,7 +151,7 @@ proc early_arrival {pin clock corner} {
 }
 
 proc align_port_holds {{corner fast}} {
-    if {![array exists ::port_reference]} { error "hold: note_port_references was not called after the constraints" }
+    note_port_references $corner
     if {![info exists ::clock_arrival::referenced] || ![dict size $::clock_arrival::referenced]} {
         error "hold: the constraints hold no input delay with a reference pin"
     }

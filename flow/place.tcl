@@ -104,10 +104,9 @@ dict for {name box} $regions {
 }
 close $report
 
-if {[info exists ::place(lane_boxes)]} {
-    source flow/lane_order.tcl
-    report_lane_order $block $output/3_place_lanes.rpt
-}
+# Every level reports its lanes' places and shapes.
+source flow/lanes.tcl
+report_lanes $block $output/3_place_lanes.rpt
 
 # ------------------------------------------------------------------------------
 # Checks and checkpoint

@@ -27,16 +27,19 @@ set ::floorplan(core_height)    123.12
 # Placement
 # ------------------------------------------------------------------------------
 
-# Lanes in lane order north to south across the east part (lane_order.tcl):
-# x range in um of each band's selector box, east of the rotator, and of its
-# lane box, which holds the lane and its slice of the selector's output
-# register.
-set ::place(lane_boxes)         {selector {92 128} lane {128 182}}
+# The lanes are placed freely: on the fixed outline, free lanes gave less
+# global-route wire and more setup slack at global route on both clocks than
+# two columns of eight lanes in lane order (runs G1 and G2, specification,
+# section 7.6).
 
 # Stage margins measured on run LF2 (specification, section 7.6). Placement
 # to the tree lost 12.7 ps on core_clk and 41.3 ps on in_clk beyond the
-# skew that placement allowed for, most of it to the tree stage's hold
-# repair, so each clock's allowance is the whole measured loss.
+# skew that placement allowed for. On in_clk the loss lies on the clock
+# gates' enable paths (u_ingress.count[1] to the gates' enables): once the
+# tree exists, a gate is clocked well before the register that launches its
+# enable. Hold repair paid none of it (runs LF2 and G2: the worst in_clk paths after
+# the tree carry no delay cell). Each clock's allowance is the whole
+# measured loss.
 set ::place(tree_skew,core_clk) 33
 set ::place(tree_skew,in_clk)   92
 

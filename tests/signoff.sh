@@ -4,11 +4,14 @@
 # ==============================================================================
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
 levels=("${@:-stripe_splitter stripe_splitter_16}")
 levels=(${levels[*]})
+
+# The levels are built and signed off side by side. Detailed route peaks at
+# 24 GB (12 lanes) and 30 GB (16 lanes) on a 47 GB machine, so the two
+# routes, and the sign-off runs that follow them, never overlap: each takes
+# the machine's route lock (flow/back.mk, ROUTE_LOCK) and waits for it.
+export ROUTE_LOCK=${ROUTE_LOCK:-/tmp/stripe_splitter.route.lock}
 
 step() {
     local name=$1
@@ -25,8 +28,12 @@ step() {
     tail -12 "$logs/$name.log"
 }
 
-# Each level is built and signed off in turn, the 12-lane block first.
-for level in "${levels[@]}"; do
+# One level's steps; its counts go to $logs/result.
+run_level() {
+    level=$1
+    passed=0
+    failed=0
+    failures=()
     logs=build/signoff_steps/$level
     mkdir -p "$logs"
     run="make LEVEL=$level"
@@ -48,7 +55,7 @@ for level in "${levels[@]}"; do
     # Sign-off command, both modes, SS, TT and FF
     # --------------------------------------------------------------------------
 
-    step signoff         signoff run signoff/$level.toml -j 6 --record
+    step signoff         flock "$ROUTE_LOCK" signoff run signoff/$level.toml -j 6 --record
 
     # --------------------------------------------------------------------------
     # Project scripts
@@ -73,6 +80,7 @@ for level in "${levels[@]}"; do
     step scan_enable_cut $run scan_enable_cut
     step worst_paths     $run worst_paths
     step delay_cells     $run delay_cells
+    step swap_cost       $run swap_cost
 
     # The proof covers window_sync, which holds nothing that the lane count
     # changes, so it runs with the 12-lane block alone.
@@ -80,6 +88,34 @@ for level in "${levels[@]}"; do
         step window_proof    $run window_proof
         step window_cut      $run window_proof_cut
     fi
+    echo "$passed $failed ${failures[*]:-}" > "$logs/result"
+}
+
+mkdir -p build/signoff_steps
+pids=()
+for level in "${levels[@]}"; do
+    rm -f "build/signoff_steps/$level/result"
+    run_level "$level" > "build/signoff_steps/$level.log" 2>&1 &
+    pids+=($!)
+    echo "=== $level: started, steps in build/signoff_steps/$level.log"
+done
+for pid in "${pids[@]}"; do wait "$pid"; done
+
+passed=0
+failed=0
+failures=()
+for level in "${levels[@]}"; do
+    echo
+    cat "build/signoff_steps/$level.log"
+    if [ ! -f "build/signoff_steps/$level/result" ]; then
+        failed=$((failed + 1))
+        failures+=("$level:ended without a result")
+        continue
+    fi
+    read -r level_passed level_failed level_failures < "build/signoff_steps/$level/result"
+    passed=$((passed + level_passed))
+    failed=$((failed + level_failed))
+    [ -n "${level_failures:-}" ] && failures+=($level_failures)
 done
 
 echo

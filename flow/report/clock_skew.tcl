@@ -38,7 +38,36 @@ foreach clock [get_clocks *] {
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::platform(macro)"] -filter "name =~ *clk"] {
         if {$name in [lmap item [get_property $pin clocks] { get_name $item }]} { lappend banks $pin }
     }
-    foreach {kind pins} [list registers $registers banks $banks] {
+    # Registers on the clock's port paths: those that capture from an input
+    # or launch to an output timed by this clock (scan and reset ports left
+    # out, as in the functional mode). Their spread is the port skew.
+    set ports {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set port_name [get_full_name $port]
+        if {![string match scan_* $port_name] && ![string match *_rst_n $port_name]} { lappend inputs $port }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} { lappend outputs $port }
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+        lappend ends [get_property $path startpoint]
+    }
+    set register_pins [dict create]
+    foreach pin $registers { dict set register_pins [get_full_name $pin] $pin }
+    foreach end $ends {
+        if {[get_property $end is_port]} continue
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+        if {[llength $clock_pin] && [dict exists $register_pins [get_full_name $clock_pin]]} {
+            dict set ports [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    foreach {kind pins} [list registers $registers banks $banks ports [dict values $ports]] {
         if {[llength $pins] == 0} continue
         set late {}
         set early {}
@@ -53,6 +82,12 @@ foreach clock [get_clocks *] {
             [expr {[lindex $late end] - [lindex $late 0]}] [lindex [lsort -real $early] 0]]
         puts $report $line
         puts $line
+        if {$kind eq "ports"} {
+            set deviation [expr {max($mean - [lindex $late 0], [lindex $late end] - $mean)}]
+            set line [format "%-10s port registers' largest distance from their mean arrival %.1f ps" $name $deviation]
+            puts $report $line
+            puts $line
+        }
     }
 }
 close $report

@@ -1,10 +1,13 @@
 # ==============================================================================
-# swap_cost.tcl : setup slack of each cell before and after the ECO's swaps
+# swap_cost.tcl : slack of each cell before and after the ECO's swaps
 # ==============================================================================
 # STAGE=route reads the routed database, STAGE=eco the ECO's output; both on
-# the parasitics that the ECO stage reads, at SS. Each writes the worst setup
-# slack at every cell's outputs, for make swap_cost to join: where a cell's
-# master differs, the difference is what its swap cost the paths through it.
+# the parasitics that the ECO stage reads. SIDE=setup (the default) writes
+# the worst setup slack at every cell's outputs at SS, SIDE=hold the worst
+# hold slack at FF, for make swap_cost to join: where a cell's master
+# differs, the difference is what its swap cost the paths through it. A
+# swap to a slower threshold voltage (the hold rounds) costs setup, one to a
+# faster threshold voltage (the setup round) costs hold.
 
 source flow/common.tcl
 
@@ -20,16 +23,24 @@ foreach file [list $database $::build/route/5_2_route.spef] {
     if {![file exists $file]} { error "swap_cost: $file is missing" }
 }
 
-read_libraries
+set side [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "setup"}]
+switch -- $side {
+    setup { set corner SS; set property slack_max }
+    hold  { set corner FF; set property slack_min }
+    default { error "swap_cost: SIDE must be setup or hold, not $side" }
+}
+foreach lib $::platform(liberty,$corner) { read_liberty $lib }
+read_liberty $::platform(macro_lib)
 read_db $database
 set ::clock_tree_built 1
-read_constraints func
 setup_parasitics
-set_propagated_clock [all_clocks]
+read_spef $::build/route/5_2_route.spef
+read_constraints func
 read_spef $::build/route/5_2_route.spef
 unset_case_analysis [get_ports scan_en]
 
-set handle [open $output/swap_cost_$stage.tsv w]
+set suffix [expr {$side eq "setup" ? "" : "_hold"}]
+set handle [open $output/swap_cost_$stage$suffix.tsv w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -38,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins -quiet [$iterm getName]]
         if {![llength $pin]} continue
-        set slack [get_property $pin slack_max]
+        set slack [get_property $pin $property]
         if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
     }
     if {$worst eq ""} continue
@@ -46,4 +57,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr count
 }
 close $handle
-puts "swap_cost: $stage, $count cells written to $output/swap_cost_$stage.tsv"
+puts "swap_cost: $stage, $side at $corner, $count cells written to $output/swap_cost_$stage$suffix.tsv"

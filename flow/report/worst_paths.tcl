@@ -91,8 +91,12 @@ proc write_rows {handle title rows count} {
     puts $handle ""
 }
 
-read_constraints func
+# Read in the sign-off command's order: the extraction, the constraints,
+# whose port budgets pick their reference pins on it, and the extraction
+# again (flow/hold.tcl, read_budgets).
 setup_parasitics
+read_spef ${final}_$corner.spef
+read_constraints func
 read_spef ${final}_$corner.spef
 set handle [open $output/worst_paths_$corner.rpt w]
 if {$corner eq "SS"} {
@@ -103,5 +107,26 @@ if {$corner eq "SS"} {
     set paths [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 \
         -unique_paths_to_endpoint -sort_by_slack]
     write_rows $handle "Worst 10 hold paths, func, $corner (ps)" [summarize $paths] 10
+}
+
+# Hold of the input port paths at this corner: the worst path from each
+# group of inputs (a port's name up to its index), clocks left out.
+set groups [dict create]
+foreach port [all_inputs -no_clocks] {
+    dict lappend groups [regsub {\[.*$} [get_full_name $port] {}] $port
+}
+puts $handle "Worst hold path from each input group, func, $corner (ps)"
+dict for {group ports} $groups {
+    set paths [find_timing_paths -path_delay min -from $ports -group_path_count 1]
+    if {![llength $paths]} {
+        set line [format "port_hold: %s %-12s no hold check" $corner $group]
+    } else {
+        set path [lindex $paths 0]
+        set line [format "port_hold: %s %-12s %8.2f %s -> %s" $corner $group \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    puts $line
+    puts $handle $line
 }
 close $handle
