@@ -29,7 +29,7 @@ set ::floorplan(core_height)    123.12
 
 # The lanes are placed freely: on the fixed outline, free lanes gave less
 # global-route wire and more setup slack at global route on both clocks than
-# two columns of eight lanes in lane order (runs G1 and G2, specification,
+# two columns of eight lanes in lane order (runs L6 and L7, specification,
 # section 7.6).
 
 # Stage margins measured on run LF2 (specification, section 7.6). Placement
@@ -37,9 +37,9 @@ set ::floorplan(core_height)    123.12
 # skew that placement allowed for. On in_clk the loss lies on the clock
 # gates' enable paths (u_ingress.count[1] to the gates' enables): once the
 # tree exists, a gate is clocked well before the register that launches its
-# enable. Hold repair paid none of it (runs LF2 and G2: the worst in_clk paths after
-# the tree carry no delay cell). Each clock's allowance is the whole
-# measured loss.
+# enable. Hold repair paid none of it (runs LF2 and L7: the worst in_clk
+# paths after the tree carry no delay cell). Each clock's allowance is the
+# whole measured loss.
 set ::place(tree_skew,core_clk) 33
 set ::place(tree_skew,in_clk)   92
 
