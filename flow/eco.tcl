@@ -160,6 +160,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco: $faster cells swapped to a faster threshold voltage"
 
+# Slews over the Liberty limit (320 ps at SS) that detailed route leaves
+# are mended the same way: the driver of each failing pin's net is swapped
+# to a faster threshold voltage, whose stronger output sharpens the edge,
+# where its hold slack at FF is at least hold_floor. Run LF2 left two pins
+# at 325.7 ps, which this session read as the sign-off command did.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+set sharpened 0
+set ::sharpened_drivers [dict create]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} break
+    set swapped 0
+    set done [dict create]
+    foreach name $pins {
+        set index [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$index - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for the slew violator $name" }
+        set net [[$inst findITerm [string range $name [expr {$index + 1}] end]] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [dict exists $done [$driver getName]] || [[$driver getMaster] isBlock]} continue
+        set master [faster_master [$driver getMaster]]
+        if {$master eq "NULL" || [worst_hold $driver] < $hold_floor} {
+            puts "eco: slew at $name, driver [$driver getName] ([[$driver getMaster] getName]) not swapped"
+            continue
+        }
+        $driver swapMaster $master
+        dict set done [$driver getName] 1
+        dict set ::sharpened_drivers [$driver getName] 1
+        incr swapped
+    }
+    incr sharpened $swapped
+    puts "eco: slew round $round, [llength $pins] pins over their limit, $swapped drivers swapped"
+    if {!$swapped} break
+}
+set slew_left [llength [slew_violators]]
+puts "eco: $sharpened drivers swapped to a faster threshold voltage for slew, $slew_left pins left over their limit"
+
 set swaps 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
@@ -177,6 +228,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {[dict exists $done [$inst getName]]} break
             set master [slower_master [$inst getMaster]]
             if {$master eq "NULL" || [[$inst getMaster] isBlock]} continue
+            # A driver sharpened for slew keeps its threshold voltage.
+            if {[dict exists $::sharpened_drivers [$inst getName]]} continue
             if {[[[$inst findITerm [lindex [split $pin /] end]] getNet] getSigType] eq "CLOCK"} continue
             if {[worst_setup $inst] < $setup_floor} continue
             $inst swapMaster $master

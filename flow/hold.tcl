@@ -109,14 +109,14 @@ proc repair_hold {margin} {
 # delay with its own clock and reference pin is the one change that the
 # procedures of the sign-off command's sdc.tcl allow.
 #
-# The pick follows the parasitics of the moment. In release 1.5's first
+# The pick follows the parasitics of the moment. Up to the derivative's first
 # passes the flow picked right after reading the constraints, before any
 # parasitics were read or estimated, while the sign-off command reads the
 # extraction first: on run LF2's final database the flow's pin for core_clk
-# lay 23.0 ps from the pin that the command's FF session picks, and the track
-# word inputs read +20.7 ps of FF hold against the command's -9.2 ps. Picked
-# after the extraction, the same session read -9.2 ps on the track word, pixel
-# and scan inputs alike, as the command did. So align_port_holds picks again
+# arrived 29.9 ps after the pin that the command's FF session picks, so the
+# track word inputs read +20.7 ps of FF hold against the command's -9.2 ps
+# (run Q13). Picked after the extraction, the same session read -9.2 ps on
+# the track word, pixel and scan inputs alike, as the command did. So align_port_holds picks again
 # at every call, on the parasitics that the repair after it uses, and the
 # stages read their constraints between two readings of the parasitics
 # (read_budgets), as the command does.
