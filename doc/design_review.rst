@@ -114,4 +114,15 @@ D5      A 4,088-beam track ends mid-word at 16       minor    None: a track's le
 D6      The units outside the read path do not grow  minor    The read-path share is corrected, and the    per-region density at placement
         with the lane count, so the read path is              east part takes the extra area.              (run L3)
         more of the derivative than the 90% assumed.
+D7      With the lanes in lane order in 16 bands,    serious  A lane stays compact, no more than about     comparison at global route, runs L6
+        each lane of about 280 um2 is stretched               3:1. The arrangement is chosen on the fixed  and L7; release pass LF3 and sign-off
+        into a 7.8 by 80 um band: routed wire rose            outline by global-route wire, setup and the  run LX4
+        by 21%, detailed route lost 19.6 ps, and              port registers' spread: the lanes are
+        lane 13's port registers spread core_clk's            placed freely (specification, section 7.6).
+        port skew to 56.1 ps against 50.
+D8      The flow's hold repair read the track word   serious  The flow reads its constraints between two   release pass LF3: the flow's final
+        inputs at +5.2 ps at FF while the sign-off            readings of the parasitics, as the command   port hold against sign-off run LX4
+        command read -9.2 ps (run LX3): the flow              does, and each hold repair picks the
+        picked the port budgets' reference pin                reference pin again on its own parasitics.
+        before any parasitics were read.
 ======= ============================================ ======== ============================================ ======================================

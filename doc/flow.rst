@@ -246,12 +246,14 @@ Target         Script                           Checkpoint                      
 ``scan``       ``flow/scan_stitch.tcl``         ``scan/3_scan.odb``, ``scan_chains.tsv``     every register a scan flop, each chain in
                                                                                              one clock domain, ``scan_en`` tree alone
                                                                                              on its port
-``cts``        ``flow/cts.tcl``                 ``cts/4_cts.odb``, ``scan_chains.tsv``       chains stitched again by clock leaf,
-                                                                                             legal placement after repair
+``cts``        ``flow/cts.tcl``                 ``cts/4_cts.odb``, ``scan_chains.tsv``       no register on a tree branch, chains
+                                                                                             stitched again by clock leaf, legal
+                                                                                             placement after repair
 ``groute``     ``flow/groute.tcl``              ``route/5_1_groute.odb``                     no overflow, antenna report
 ``droute``     ``flow/droute.tcl``              ``route/5_2_route.odb``                      no router marker
 ``eco``        ``flow/eco.tcl``                 ``route/5_3_eco.odb``                        setup and hold at or above zero on the
-                                                                                             extracted parasitics, legal placement
+                                                                                             extracted parasitics, slews left over
+                                                                                             their limit counted, legal placement
 ``finish``     ``flow/finish.tcl``              ``final/stripe_splitter.odb``, ``.def``,     legal placement with fill
                                                 ``.v``, SPEF at SS, TT and FF
 ``gds``        ``flow/stream_gds.py``           ``final/stripe_splitter.gds``
@@ -265,6 +267,31 @@ that shift paths get hold repair too. Placement, the tree and global route
 each repair setup to a margin (section 5), and the tree and global route
 repair hold to 10 ps. Global route repairs hold a second time after the hold
 buffers are legalized and routed again.
+
+The input and output budgets count from the register clock pin nearest the
+mean clock arrival, which the constraints pick when they are read. Every
+stage therefore reads its constraints between two readings of its
+parasitics (``read_budgets`` in ``flow/hold.tcl``), as the sign-off command
+reads its SPEF before and after them, and each hold repair restates the
+inputs' minimum delay against the pin that a session of the fast corner
+alone picks on the repair's own parasitics (``align_port_holds``). Picked
+before any parasitics, the flow read the derivative's track word inputs
+29.9 ps better at FF than the command did (run Q13, "Runs L6 to LX4: release
+1.5").
+
+Right after the tree is built, the tree stage finds every register whose
+clock pin hangs on a net that drives tree buffers, which the tree builder
+sometimes leaves, and gives it a leaf buffer of its own beside it, driven
+from that branch; the stage stops if any is left. In the derivative's run LF2
+such a register read 127.7 ps of clock slew at TT on a branch that spans the
+core's height.
+
+The ECO stage swaps cells to another threshold voltage, which keeps every
+wire: a setup round to a faster one where detailed route left a path under
+5 ps, a slew round that gives a faster one to the driver of each pin over its
+Liberty slew limit, and hold rounds to a slower one where a hold path is
+under 5 ps. ``make swap_cost`` gives each swap's cost to setup at SS and to
+hold at FF.
 
 The tree stage takes delay buffers off the chain that the tree builder puts
 ahead of ``core_clk``'s free-register tree (``core_clk_regs``), one at a time

@@ -296,8 +296,14 @@ where the cell has at least 15 ps of hold slack, and repeats on what still
 misses. The first run that needed it was the derivative's pass LF2, which
 went from -4.0 to +6.5 ps with ten swaps ("Runs L1 to LX3: 16-lane
 derivative"); where setup is met the round swaps nothing. The hold floor of
-15 ps is set above the 5 ps hold margin and is not yet measured against what
-one faster swap takes from a hold path.
+15 ps covers the hold margin of 5 ps and what one faster swap takes from the
+hold paths through the cell. ``make swap_cost`` reads every swapped cell's
+worst hold slack at FF before and after the ECO on the parasitics that the
+ECO reads: on LF2's ECO the ten faster swaps took at most 8.4 ps (an
+``INVx3`` from R to L; ``OA211x2`` from R to L took 2.9 to 3.2 ps). The
+floor is 5 + 8.4 = 13.4 ps rounded up to 15 ps. The measurement covers R to L
+swaps of logic cells only; a swap of a launching register from L to SL was
+not measured, and the release pass's own figure is in its record.
 
 5 Crossings
 ===========
@@ -492,28 +498,47 @@ extra area lies east of the banks, where the read path grows. The rotator is
 placed just east of column D, the selector east of it, and the lanes and the
 packer in the east part, as in section 7.3.
 
-The lanes lie in lane order from north to south across the east part. Every
-lane reads the whole area bus and the same broadcast registers, so the
-placer's connections do not order them, and left to itself it put five lanes
-in the strip north of the bank block (run L3). Global placement therefore
-starts each lane in a band of its own: the core's height is cut into 16
-bands, lane 0 the northern one, and a lane's cells are seeded at random
-points of its band, the selector's logic of that lane between x = 92 and
-128 um and the lane with its slice of the selector's output register between
-128 and 184 um (``::place(lane_boxes)`` in the derivative's settings). The
-timing-driven pass moves every cell from there by its connections, and no
-fence holds the lanes, so the tree, repair and hold buffers find room
-anywhere. A lane's cells are found from its 99 registers by walking back
-through logic to the next register; a cell that feeds more than one lane is
-not seeded. In run L4 lanes 0 to 13 fall in order from north to south, and
-lanes 12 to 15 share the southern end within 1.6 um of mean height, where
-the cells of the last three spread west under the bank block. The report
-``build/stripe_splitter_16/place/3_place_lanes.rpt`` gives each lane's mean
-height. The worst placed paths then run within the track unit, and every
-lane path has more slack (run L4).
+The lanes are placed freely, each where its own connections pull it, with no
+seed and no fence. A lane is a short pipeline from its slice of the
+selector's output register to its four bits of the egress word, and the
+lanes share no signal with one another, so no order among them shortens a
+wire. The first passes seeded the lanes in lane order in 16 bands of the
+core's height (runs L4 to LF2). Each lane of about 280 um2 then stretched into
+a band of 7.8 by 80 um: routed wire rose by 21%, detailed route lost 19.6 ps,
+and the core clock's port registers of lane 13 spread beyond the port skew
+limit (design review, D7). On the fixed outline two arrangements were routed
+globally from the same netlist and floorplan (runs L6 and L7):
+
+================================================ ============== ==============
+Figure (global route, fixed outline)             Free lanes     Two columns of
+                                                 (L6)           eight (L7)
+================================================ ============== ==============
+Global-route wire                                610,391 um     624,884 um
+Setup at SS after global route, core_clk         +35.8 ps       -2.4 ps
+Setup at SS after global route, in_clk           +423.6 ps      +342.5 ps
+Overflow                                         0              0
+Port registers' largest distance from their      30.1 ps        12.9 ps
+mean clock arrival after the tree, core_clk, SS
+Worst register clock-pin slew after the tree, TT 51.1 ps        58.1 ps
+Most stretched lane (middle 80% of its           4.0:1          21.0:1
+registers)
+================================================ ============== ==============
+
+In the two columns (lanes 2k and 2k+1 side by side in band k, lane 0 north)
+the placer moved the two lanes of each band across each other, so each lane
+again lay in a strip about 8 um tall, and the southern lanes spread west
+along the south edge. Free lanes route with less wire and more setup slack
+on both clocks, and their lanes stay compact: 13 of 16 within 3:1 and the
+others within 4.0:1 (run L6). Some free lanes lie in the strip north of the
+bank block, so their outputs cross the core to the packer, and those paths
+keep slack. The two columns spread the core clock's port registers less,
+and free lanes keep them within the limit with 19.9 ps to spare at SS on the
+flow's estimate after the tree. The placement report
+``build/stripe_splitter_16/place/3_place_lanes.rpt`` gives each lane's place
+and shape.
 
 The outline is derived again from the first full pass with the lanes in
-order (run LF2): 11,752 um2 of cells, taps and banks at 52% and 1.5:1, on
+lane order (run LF2): 11,752 um2 of cells, taps and banks at 52% and 1.5:1, on
 the 2.16 um grid, give a core of 185.76 by 123.12 um (86 by 57 steps, 51.4%)
 and a die of 190.08 by 127.44 um, 24,224 um2, which is the derivative's
 outline from then on. ``flow/check_floorplan.tcl`` prints that derivation

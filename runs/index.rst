@@ -115,4 +115,15 @@ LX1 16-lane derivative    5c0193c     sign-off  +24.3    n/a    0.0    +2.8     
 LF2 16-lane derivative    82d64d2     final     +9.3     +362.5 0.0    +5.2     0    0      9,396 73,548
 LX3 16-lane derivative    82d64d2     sign-off  +9.3     n/a    0.0    -9.2     0    0      9,396 73,548
 L5  16-lane derivative    43f2b73     placement +11.5    +335.3 0.0    n/a      n/a  n/a    9,026 69,698
+L6  Release 1.5           uncommitted groute    +35.8    +423.6 0.0    n/a      0    n/a    n/a   n/a
+L7  Release 1.5           uncommitted groute    -2.4     +342.5 -2.4   n/a      0    n/a    n/a   n/a
+Q13 Release 1.5           6654828     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q14 Release 1.5           6654828     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+Q15 Release 1.5           6654828     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+L8  Release 1.5           6654828     tree      +19.6    +420.0 0.0    n/a      n/a  n/a    n/a   n/a
+Q16 Release 1.5           533da93     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+F17 Release 1.5           533da93     final     +43.1    +400.9 0.0    +5.2     0    n/a    7,826 61,308
+X17 Release 1.5           533da93     sign-off  +43.1    n/a    0.0    +5.2     0    0      7,826 61,308
+LF3 Release 1.5           533da93     final     +52.4    +430.4 0.0    +3.0     0    n/a    9,459 74,803
+LX4 Release 1.5           533da93     sign-off  +52.4    n/a    0.0    +3.0     0    0      9,459 74,803
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

@@ -1,31 +1,31 @@
 name,figure,value
 stripe_splitter,bench_row_cycles,342
 stripe_splitter,bench_track_latency,12
-stripe_splitter,cell_area_um2,7827.43
+stripe_splitter,cell_area_um2,7826.38
 stripe_splitter,core_area_um2,19782.1
 stripe_splitter,die_area_um2,21041.9
 stripe_splitter,excepted_endpoints,472
 stripe_splitter,exceptions,8
-stripe_splitter,hold_slack_ns,0.004029
+stripe_splitter,hold_slack_ns,0.005153
 stripe_splitter,max_delays_ns,1
 stripe_splitter,period_ns,1
-stripe_splitter,power_mw,82.7688
-stripe_splitter,setup_slack_ns,0.042236
+stripe_splitter,power_mw,82.7662
+stripe_splitter,setup_slack_ns,0.043109
 stripe_splitter,synth_cells,57948
 stripe_splitter,timed_endpoints,23328
-stripe_splitter,wire_length_um,406592
+stripe_splitter,wire_length_um,406542
 stripe_splitter_16,bench_row_cycles,256
 stripe_splitter_16,bench_track_latency,12
-stripe_splitter_16,cell_area_um2,9396.39
-stripe_splitter_16,core_area_um2,23542.6
-stripe_splitter_16,die_area_um2,24914.3
+stripe_splitter_16,cell_area_um2,9458.72
+stripe_splitter_16,core_area_um2,22870.8
+stripe_splitter_16,die_area_um2,24223.8
 stripe_splitter_16,excepted_endpoints,472
 stripe_splitter_16,exceptions,8
-stripe_splitter_16,hold_slack_ns,-0.009155
+stripe_splitter_16,hold_slack_ns,0.003048
 stripe_splitter_16,max_delays_ns,1
 stripe_splitter_16,period_ns,1
-stripe_splitter_16,power_mw,87.916
-stripe_splitter_16,setup_slack_ns,0.009298
+stripe_splitter_16,power_mw,87.1126
+stripe_splitter_16,setup_slack_ns,0.052398
 stripe_splitter_16,synth_cells,71045
 stripe_splitter_16,timed_endpoints,26114
-stripe_splitter_16,wire_length_um,575059
+stripe_splitter_16,wire_length_um,486018

@@ -7,78 +7,91 @@
 The stripe splitter is one rasterizer slice of a multi-beam mask writer's data
 path. It takes 8-bit dose pixels from the decompressor on an 800 MHz ingress
 clock, keeps a 256 by 32 pixel window of the stripe in eight two-clock SRAM
-banks, and on a 1.0 GHz core clock samples 12 beam positions a cycle by
-bilinear interpolation, sending 4-bit gray levels to the blanking-plate
-serializer. It is hardened flat in ASAP7 by the project's own Yosys and
-OpenROAD flow, with full scan in 16 chains and two clock trees.
+banks, and on a 1.0 GHz core clock samples 12 beam positions a cycle (16 in
+the derivative `stripe_splitter_16`) by bilinear interpolation, sending 4-bit
+gray levels to the blanking-plate serializer. It is hardened flat in ASAP7 by
+the project's own Yosys and OpenROAD flow, with full scan in 16 chains and
+two clock trees.
 
-The picture shows the final database of run F16 (release 1.4, commit
-3d0b510), drawn by `make picture`: banks in black, RVT cells in blue, LVT in
-orange, SLVT in red, clock cells in green and hold delay cells in violet.
+The picture shows the derivative's final database of run LF3 (release 1.5,
+commit 533da93), drawn by `make picture LEVEL=stripe_splitter_16`: banks in
+black, RVT cells in blue, LVT in orange, SLVT in red, clock cells in green
+and hold delay cells in violet. The 12-lane block's picture of run F17 is
+`doc/layout.png`.
 
-![Layout of run F16](doc/layout.png)
+![Layout of run LF3](doc/layout_16.png)
 
 ## Status
 
-Release 1.4 is commit 3d0b510. One `make signoff` from a clean checkout of
-that commit into an empty `build/`, beside the locked limits and the locked
-bench (flow run F16, sign-off run X16), gave SIGNOFF PASS with 28 checks, the
-lock included; 24 of the 25 steps of `make signoff` passed, and the
-global-route correlation failed (60.7% against the project's 95%). The block
-passes the sign-off command. The flow's SS extraction equals the command's
-below the header and the flow's final worst setup (+42.2 ps) is the
-command's. The command's worst FF hold, +4.0 ps, is on an input port path
-that the flow's report reads at +6.2 ps (the flow's worst is +5.6 ps): the
-command picks the port budgets' reference pin with the extraction loaded.
-The block is **not signed off** while the correlation target stays open.
-The record is "Runs Q12 to X16: release 1.4" in `runs/`.
-The 16-lane derivative `stripe_splitter_16` is in its first full pass and
-is not signed off; see "Derivative with 16 lanes" below.
+Release 1.5 is commit 533da93. One `make signoff` of both levels from a
+clean checkout of that commit into an empty `build/`, beside the locked
+limits and the locked bench, built the two levels side by side (flow runs
+F17 and LF3, sign-off runs X17 and LX4). The record is "Runs L6 to LX4:
+release 1.5" in `runs/`.
+
+- `stripe_splitter_16`, the 16-lane derivative, on its fixed outline (die
+  190.08 by 127.44 um, 24,224 um2, goal at most 24,300 um2): **SIGNOFF
+  PASS**, 28 checks, the lock with the die-area goal included (LX4). Of the
+  project's scripts, all passed but the correlation (67.7% against 95%),
+  which stays a listed miss.
+- `stripe_splitter`, the 12-lane block: **SIGNOFF FAIL** (X17), 27 checks
+  passed; `routing` failed on one `Corner_Spacing` marker on M3 that the
+  router's own check did not report. 57,948 cells at synthesis, as in
+  release 1.4; the marker is a row in `signoff/pending`. Of its scripts,
+  all passed but the correlation (59.1%).
+
+Neither level is signed off by the project's own targets while the
+correlation target stays open; the derivative passes the sign-off command.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off command, all checks | closed | SIGNOFF PASS, 28 passed, the lock included | X16 |
-| Flow's extraction equal to the command's | closed | SS SPEF equal below the header | X16 |
-| Flow's final setup against the command's | closed | +42.2 ps in both | X16 |
-| Flow's final FF hold against the command's | open | +5.6 against +4.0 ps; cause: the reference pin of the port budgets is picked before the extraction in the flow, after it in the command | X16 |
-| Global router | closed | FastRoute with `-resistance_aware`, screened against the default and CUGR | Q6, F14 |
-| Global-route margins | closed | 15 ps setup, 10 ps hold, derived on the stage's own route | Q11, checked on X15 and X16 |
-| Clock term of the correlation | closed | standard deviation 3.7 ps (10.6 ps in release 1.2) | X16 |
-| Steps of `make signoff` | open | 24 of 25 passed, the correlation failed | X16 |
-| Correlation, worst 1,000 endpoints | open | 60.7% against 95% (65.9% in release 1.3); standard deviation 14.7 ps; cause: coupling to neighbours (90% of the long nets' stage spread) | X16, Q9 |
-| Delay cells that hold no longer needs | closed | delay-cell area 134.8 um2 (166.0 in release 1.3), delay that hold could spare on SS setup paths 35.4 ns (122.0), worst setup +42.2 ps (+40.5); repair by delay cells largest first | X16, Q12 |
-| Hold at FF | closed | +4.0 ps (+5.5 ps in release 1.3) | X16 |
-| Clock pin slew at TT | closed | 24.6 ps against 60 ps (57.5 ps in release 1.2) | X16 |
+| Derivative, sign-off command | closed | SIGNOFF PASS, 28 passed, die 24,224 um2 | LX4 |
+| 12-lane block, sign-off command | open | SIGNOFF FAIL, 27 passed; one Corner_Spacing marker on M3 | X17 |
+| Lanes of the derivative kept compact | closed | free lanes: 610,391 um of global-route wire against 624,884 um for two columns, +35.8 against -2.4 ps at global route; 13 of 16 lanes within 3:1, the others within 4.0:1 | L6, L7 |
+| Flow's port hold against the command's | closed | every input group within 0.01 ps at SS and FF, both levels | F17, LF3 |
+| Derivative port skew, core_clk | closed | 30.3 ps at SS against 50 (56.1 ps in LF2) | LX4 |
+| Derivative clock-pin slew at TT | closed | 26.1 ps against 60 (127.7 ps in LF2); registers on tree branches get a leaf buffer | LX4 |
+| Derivative signal slew at SS | closed | every pin within 320 ps; the ECO has a slew round | LX4, Q16 |
+| Stage margins | closed | 0 losses over their margin at both levels | F17, LF3 |
+| ECO setup round's hold floor | closed | 15 ps = 5 ps margin + largest measured cost 8.4 ps | Q14 |
+| Correlation, worst 1,000 endpoints | open | 67.7% (derivative), 59.1% (12 lanes) against 95% | LF3, F17 |
 
 ## Targets and results
 
-The table compares the specification's targets with the measured results of
-run X16 (commit 3d0b510, release 1.4).
+The tables compare the specification's targets with the measured results of
+the release run of commit 533da93: X17 for the 12-lane block and LX4 for
+the derivative.
 
-| Target | Limit | Result | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 at 12 lanes | X16 | 3d0b510 |
-| Track latency | at most 15 cycles | 12 | X16 | 3d0b510 |
-| Row of 4,096 beams | at most 342 cycles | 342 | X16 | 3d0b510 |
-| Line and branch coverage | 90% | 100%, 100% | X16 | 3d0b510 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (103 proved equal at the specified clocks) | X16 | 3d0b510 |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +42.2 ps | X16 | 3d0b510 |
-| Hold, both modes, SS and FF | 0 ps | +17.7 ps (SS), +4.0 ps (FF) | X16 | 3d0b510 |
-| Clock pin slew at TT | at most 60 ps | 24.6 ps | X16 | 3d0b510 |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows, no rule beyond a stock block's) | X16 | 3d0b510 |
-| Static IR drop | at most 2.5% | 1.11% (7.8 mV) | X16 | 3d0b510 |
-| Die area | at most 21,100 um2 | 21,042 um2 | X16 | 3d0b510 |
-| Utilization (cells, taps, banks) | 52% | 51.4% | X16 | 3d0b510 |
-| SLVT share | at most 32% | 23.0% | X16 | 3d0b510 |
-| Scan | 16 chains, one domain each | 16 chains, shift passes | X16 | 3d0b510 |
-| Four-state reset run | no unknown control output | pass | X16 | 3d0b510 |
-| Stage margins | each loss within its stage's margin | pass | X16 | 3d0b510 |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 60.7% (open) | X16 | 3d0b510 |
+| Target | Limit | 12 lanes | Run | 16 lanes | Run |
+| --- | --- | --- | --- | --- | --- |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 | X17 | 71,045 | LX4 |
+| Track latency | at most 15 cycles | 12 | X17 | 12 | LX4 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X17 | 256 | LX4 |
+| Line and branch coverage | 90% | 100%, 100% | X17 | 100%, 100% | LX4 |
+| Mutants caught | 26 of 30, 14 of 20 control | passed | X17 | passed | LX4 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +43.1 ps | X17 | +52.4 ps | LX4 |
+| Hold, both modes, SS and FF | 0 ps | +14.7 ps (SS), +5.2 ps (FF) | X17 | +25.1 ps (SS), +3.0 ps (FF) | LX4 |
+| Port skew, core_clk, SS | at most 50 ps | 26.9 ps | X17 | 30.3 ps | LX4 |
+| Clock pin slew at TT | at most 60 ps | 24.8 ps | X17 | 26.1 ps | LX4 |
+| Routing | no judged marker | 1 marker (open) | X17 | pass | LX4 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows) | X17 | pass | LX4 |
+| Static IR drop | at most 2.5% | 1.11% (7.8 mV) | X17 | 1.09% (7.6 mV) | LX4 |
+| Die area | at most 21,100 / 24,300 um2 | 21,042 um2 | X17 | 24,224 um2 | LX4 |
+| Utilization (cells, taps, banks) | 52% | 51.4% | F17 | 51.7% | LF3 |
+| SLVT share | at most 32% | 23.0% | F17 | 22.9% | LF3 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | F17 | 16 chains, shift passes | LF3 |
+| Four-state reset run | no unknown control output | pass | F17 | pass | LF3 |
+| Stage margins | each loss within its stage's margin | pass | F17 | pass | LF3 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 59.1% (open) | F17 | 67.7% (open) | LF3 |
 
-Power at the workload's activity is 82.8 mW, 1.2 mW of it leakage (run
-X16). Power, the drop and the figures on the banks rest on their
-typical-only view and are estimates. In run X16 the DRC deck's 26,109
-markers lie in 16 rules that stock blocks break too.
+Power at the workload's activity is 82.8 mW for the 12-lane block and 87.1
+mW for the derivative (runs X17, LX4). Power, the drop and the figures on
+the banks rest on their typical-only view and are estimates. Detailed route
+took 48.5 minutes at 21.9 GB (F17) and 65.0 minutes at 29.9 GB (LF3), one
+after the other.
+
+Release 1.5 is compared with release 1.4 and with the derivative's
+lane-order pass in "Runs L6 to LX4: release 1.5", section 5.
 
 Release 1.4 is compared with release 1.3 below, release 1.3 with 1.2 after
 it, then release 1.2 with 1.1, and release 1.1 with 1.0 last. Release 1.2's
@@ -199,7 +212,9 @@ The repository builds two levels from the same RTL: `stripe_splitter`, the
 `build/stripe_splitter_16/`, settings in `flow/settings_16.tcl`, design file
 `designs/stripe_splitter_16.json`, sign-off configuration
 `signoff/stripe_splitter_16.toml`). `make signoff` builds and signs off both
-levels in turn; `SIGNOFF_LEVELS=stripe_splitter_16` narrows it to one.
+levels side by side; their detailed routes and sign-off runs take one lock
+(`ROUTE_LOCK`), so that no two run at once. `SIGNOFF_LEVELS=stripe_splitter_16`
+narrows it to one level.
 
 `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make
 finish`, `make gds` and `make views` run the flow to each stage. A stage runs again only
@@ -210,7 +225,7 @@ estimate to the final database's extraction, `make correlation_estimate_fit`
 times the correlation with that fit, and `make hold_correlation` and `make
 guide_fidelity` report the hold correlation and how closely detailed route
 keeps to its guides. `make swap_cost` lists what each of the ECO stage's
-swaps cost the setup through the cell, and `make clock_estimate` how much
+swaps cost the setup at SS and the hold at FF through the cell, and `make clock_estimate` how much
 later the estimate puts the track and address units' clock than extraction
 does, by clock branch. `make router_screen` times the correlation and the
 guide fidelity with the final netlist routed again by FastRoute, CUGR and
@@ -232,67 +247,39 @@ of mutant 103, the floorplan, scan chain and SLVT targets on the final
 database, the kit's RC in the final database (with a copy that must fail),
 clock skew, the global-route setup and hold correlations, the ECO's reading
 against the final extraction (`make eco_floor`, with a copy that must fail),
-the guide report, the stage margins, the RC fit, the worst paths and the
-delay cells. `build/` is the output folder. In the release run, `make
-signoff` took 109 minutes from an empty `build/` on 15 cores, with the flow
-on 8 threads and the CI run sharing the machine up to global route, and
-detailed routing took 43 minutes and peaked at 23.0 GB (run F16).
+the guide report, the stage margins, the RC fit, the worst paths (with the
+worst hold path from each input group at SS and FF), the delay cells and
+the swap costs. `build/` is the output folder. In the release run of both
+levels, `make signoff` took 201 minutes from an empty `build/` on 15 cores,
+each level's flow on 8 threads (runs F17 and LF3).
 
 ## Derivative with 16 lanes
 
 The level `stripe_splitter_16` is the same RTL with `SPLITTER_LANES=16`, so
-that a row of 4,096 beams takes 256 cycles. It is in its first full pass and
-is **not signed off**; its closure follows on the fixed outline. The record
-is "Runs L1 to LX3: 16-lane derivative" in `runs/`, and the figures below
-come from the runs named in the table.
+that a row of 4,096 beams takes 256 cycles. Its outline is fixed at a core
+of 185.76 by 123.12 um and a die of 190.08 by 127.44 um (24,224 um2), a goal
+of the locked limits. In release 1.5 (run LF3, sign-off run LX4, commit
+533da93) it passes the sign-off command with 28 checks. Its records are
+"Runs L1 to LX3: 16-lane derivative" and "Runs L6 to LX4: release 1.5";
+the integration notes, section 12, give its outline, pins and row cycles.
 
-- RTL and bench: the locked bench passes all twelve runs at 16 lanes, with
-  row cycles 256 and track latency 12 (run L1, commit 5334bed). Coverage is
-  100% of lines and branches; mutants 30 of 30 and control 19 of 20, the
-  survivor proved equivalent at 12 lanes by `make window_proof`. The 12-lane
-  netlist is byte for byte that of release 1.4 (57,948 cells, run L2).
-- Floorplan: the bank block keeps its columns near the west edge, centred
-  vertically; the lanes start global placement in lane order, north to
-  south across the east part (`flow/lane_order.tcl`). Placed slack at SS
-  was +10.8 ps (run L4) and +11.5 ps on the fixed outline (run L5).
-- First full passes, commit 5c0193c without lane order (LF1, LX1) and
-  82d64d2 with it (LF2, LX3, the ECO stage of commit 01a6f97). LF1 gave
-  SIGNOFF PASS with 28 checks. LF2 gives SIGNOFF OPEN: hold on the track
-  word inputs misses by 9.2 ps at FF, the core_clk port skew is 56.1 against
-  50 ps, one clock pin's slew at TT and two pins' slew at SS are over; each
-  is a row in `signoff/pending`.
-- Fixed outline, from LF2: core 185.76 by 123.12 um, die 190.08 by 127.44
-  um, 24,224 um2, in `flow/settings_16.tcl` and the specification's section
-  7.6. No full pass has run on it yet.
-
-| Figure | LF1, LX1 | LF2, LX3 |
-| --- | --- | --- |
-| Setup at SS, TT, FF (ps) | +24.3, +200.2, +283.7 | +9.3, +196.3, +277.7 |
-| Hold at SS, TT, FF (ps) | +13.1, +8.3, +2.8 | -8.2, -9.0, -9.2 |
-| Cells after finish | 75,022 | 73,548 |
-| Utilization (cells, taps, banks) | 50.3% | 49.9% |
-| IR drop, VDD | 1.13% | 1.02% |
-| Power at TT, workload | 87.1 mW | 87.9 mW |
-| Routed wire | 473,671 um | 575,060 um |
-| Correlation, worst 1,000 endpoints | 48.5% | 59.6% |
-| Detailed route | 52 min, 28.8 GB | 67 min, 30.3 GB |
-
-Open: the four sign-off misses of LX3; the correlation (59.6% against 95%)
-and the stage margins on both passes, with the measured margins now in the
-settings but untried; the lanes in order cost 21% of routed wire and 19.6
-ps of setup in detailed route, and two columns of eight bands are the next
-thing to try; the cause of the hold miss on the input ports, which the
-flow's ECO stage read at +5.2 ps. CI runs the derivative's lock, design,
-bench, coverage, mutants and four-state checks, its flow through placement
-beside the 12-lane block's, and its `--early` check; its route and sign-off
-run only in `make signoff`, which took about two hours for the derivative
-(run LF1).
-`.ci/run` from a fresh clone of commit 43f2b73 with an empty HOME passed
-12 of 12 steps in 16 minutes; the 12-lane synthesis there gave 57,956 cells
-with the banks (57,948 without), as in release 1.4, and the derivative placed
-at +11.5 ps with the lanes in order. The commits after it change the
-documents and regroup two procedures of `flow/eco.tcl`, which CI does not
-run and which gave the same swaps on LF2's database.
+- Lanes: placed freely. On the fixed outline, two columns of eight lanes in
+  lane order (run L7) routed with 2.4% more wire and 38.2 ps less setup at
+  global route than free lanes (run L6), and the placer stretched their
+  lanes again; free lanes stay within 4.0:1 (specification, section 7.6).
+- Port hold: the flow picked the port budgets' reference pin before reading
+  any parasitics and read the track word inputs 29.9 ps better at FF than
+  the command (run Q13 on LF2). Each stage now reads its constraints between
+  two readings of its parasitics; on LF3 every input group's final hold
+  equals the command's within 0.01 ps at SS and FF.
+- Clocks: the tree stage gives a register that the tree builder left on a
+  branch net a leaf buffer of its own (LF2's `u_track.release_block`, 127.7
+  ps of slew at TT); LX4's worst clock-pin slew is 26.1 ps and its core_clk
+  port skew 30.3 ps. The ECO stage's slew round swaps the driver of a pin
+  over its slew limit to a faster threshold voltage.
+- Margins: the stage-margin script passes on LF3 with the margins measured
+  on LF2. The tree stage's loss on `in_clk` lies on the clock gates' enable
+  paths, not on hold repair (run Q15).
 
 ## Release 1.4
 
