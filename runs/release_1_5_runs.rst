@@ -337,13 +337,22 @@ setup floor of 40 ps; no swap to a faster one.
 6 What stays open
 =================
 
+CI: ``.ci/run`` from a fresh clone of commit 20d4fd1 with an empty HOME
+passed 12 of 12 steps in 19 minutes 27 seconds, both levels' flows through
+placement side by side; the commits after it change documents only.
+
+
 - The 12-lane block's sign-off (X17): one ``Corner_Spacing`` marker on M3
   between net ``_036122_`` and ``scan_enable_region_4_14_net`` at (87.939,
   100.308) um, which the router's own check did not report. A scripted
   reroute of the two nets on F17's routed database (``flow/route_repair.tcl``,
   not yet a stage of the flow) stopped after 32 minutes with DRT-1231 on two
-  pins of ``g_lane[8].u_lane.blended`` next to them; a second try with those
-  pins' nets freed as well is recorded below if it ended. The clean
+  pins of ``g_lane[8].u_lane.blended`` next to them. A second try with those
+  pins' nets freed as well got past that point, but the router took the
+  whole block again from its first iteration: 425 violations after it, and
+  the run was stopped 28 minutes in, during the next iteration, for want of
+  session time. A repair of a routed block that does not send the router
+  over the whole block is still to be found. The clean
   ``make signoff`` of both levels has therefore not given SIGNOFF PASS at the
   12-lane level, and a new clean run is needed once the repair is a stage.
 - The correlation at both levels (59.1% and 67.7% against 95%).

@@ -42,6 +42,12 @@ release 1.5" in `runs/`.
 
 Neither level is signed off by the project's own targets while the
 correlation target stays open; the derivative passes the sign-off command.
+A scripted reroute of the 12-lane marker's nets (`flow/route_repair.tcl`,
+not a stage of the flow) did not finish: the router stopped on pins without
+an access point, and with those nets freed too it took the whole block again
+and was stopped. CI: `.ci/run` from a fresh clone of commit 20d4fd1 with an
+empty HOME passed 12 of 12 steps in 19.5 minutes; later commits change
+documents only.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
