@@ -236,6 +236,12 @@ module stripe_splitter_tb;
             end
         end
 
+        // The domain is in reset from the second rising edge after its pin
+        // falls, so the port may take nothing at the edge after that one.
+        if (in_checks_on && !in_history[2] && sample_ready !== 1'b0) begin
+            fail("pix_ready high in the cycle after the second rising edge since in_rst_n fell");
+        end
+
         // unknown outputs
         if (in_checks_on && unknown({sample_ready, sample_restart})) begin
             fail($sformatf("unknown ingress output pix_ready=%b pix_restart=%b", sample_ready, sample_restart));
@@ -347,6 +353,7 @@ module stripe_splitter_tb;
     bit          core_reset_acted  = 1'b0;
     bit          error_at_start    = 1'b0;
     bit          egress_suspended  = 1'b0;
+    bit          egress_zero_on    = 1'b0;
     bit          error_sticky      = 1'b0;
     bit          probe_offered     = 1'b0;
     bit          probe_accepted    = 1'b0;
@@ -460,6 +467,10 @@ module stripe_splitter_tb;
             end
         end
 
+        if (core_checks_on && !core_history[2] && sample_ready !== 1'b0) begin
+            fail("trk_ready high in the cycle after the second rising edge since core_rst_n fell");
+        end
+
         // unknown outputs
         if (core_checks_on) begin
             if (unknown({sample_ready, sample_fill, sample_error, sample_egr_valid, sample_egr_start})) begin
@@ -471,6 +482,9 @@ module stripe_splitter_tb;
             end
             if (sample_egr_start === 1'b1 && sample_egr_valid !== 1'b1) begin
                 fail("egr_start high without egr_valid");
+            end
+            if (egress_zero_on && sample_egr_valid === 1'b0 && sample_egr_data !== 64'd0) begin
+                fail($sformatf("egr_data %h with egr_valid low", sample_egr_data));
             end
         end
 
@@ -728,6 +742,7 @@ module stripe_splitter_tb;
 
         if (episode_end) begin
             core_episode_open = 1'b0;
+            egress_zero_on    = 1'b1;
             if (probe_accepted) begin
                 $display("trk_ready high at %.3f ns (core cycle %0d), track taken at the first ready edge", $realtime, core_cycle);
             end else begin
