@@ -244,7 +244,7 @@ module gray_packer #(
     end
 
     always_ff @(posedge clk) begin
-        egr_data <= emit ? word : 64'd0;
+        egr_data <= (emit && rst_n) ? word : 64'd0;
     end
 
 endmodule

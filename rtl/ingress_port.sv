@@ -26,6 +26,7 @@ module ingress_port (
     // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
+    logic                 port_open;
     logic                 input_valid;
     logic [WORD_BITS-1:0] input_word;
     logic                 input_load;
@@ -133,12 +134,16 @@ module ingress_port (
     // at this edge, so ready never looks at pix_valid.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pix_ready <= 1'b0;
+            port_open <= 1'b0;
         end else if (restart_next) begin
-            pix_ready <= 1'b0;
+            port_open <= 1'b0;
         end else begin
-            pix_ready <= (count_next == 2'd0) || (count_next == 2'd1 && !pix_ready);
+            port_open <= (count_next == 2'd0) || (count_next == 2'd1 && !port_open);
         end
     end
+
+    // The synchronized reset closes the port at the edge where it falls,
+    // one edge before the registers behind the port take their reset.
+    assign pix_ready = port_open && rst_n;
 
 endmodule

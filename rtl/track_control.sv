@@ -53,6 +53,7 @@ module track_control (
     // ========================================================================
     // Track port and occupancy
     // ========================================================================
+    logic       port_open;
     logic       take;
     logic [7:0] busy;
     logic [1:0] tail;
@@ -98,11 +99,15 @@ module track_control (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            trk_ready <= 1'b0;
+            port_open <= 1'b0;
         end else begin
-            trk_ready <= !release_block_next && !take && (busy <= 8'd1);
+            port_open <= !release_block_next && !take && (busy <= 8'd1);
         end
     end
+
+    // The synchronized reset closes the port at the edge where it falls,
+    // one edge before the registers behind the port take their reset.
+    assign trk_ready = port_open && rst_n;
 
     // ------------------------------------------------------------------------
     // S0 register
