@@ -90,9 +90,9 @@ Hold buffers     ``HB4xp67``, ``HB3xp67``,          Each hold repair runs once w
 Clock cells      ``BUFx4``, ``BUFx8``, ``BUFx12f``, Strong buffers and clock inverters of LVT.
                  ``BUFx16f``, ``BUFx24``,
                  ``CKINVDCx5p33`` to ``CKINVDCx20``
-Clock gate       ``ICGx2``                          Bound to the RTL's ``clock_gate`` wrapper in
-                                                    synthesis, so the timer and the tree builder
-                                                    see one cell.
+Clock gate       ``ICGx1`` of RVT                   Instantiated by the RTL's ``clock_gate``
+                                                    wrapper. Synthesis stops if the netlist holds
+                                                    another clock gate.
 Scan flops       ``DFFHQNx1`` to ``x3`` become      Swapped in place at the floorplan, with SE on
                  ``SDFHx1`` to ``x3``               ``scan_en``.
 Ties             ``TIEHIx1``, ``TIELOx1``           One of each from synthesis, split into one

@@ -120,7 +120,9 @@ set fillers    [list DECAPx10_ASAP7_75t_$primary DECAPx6_ASAP7_75t_$primary \
                      DECAPx4_ASAP7_75t_$primary DECAPx2_ASAP7_75t_$primary \
                      DECAPx1_ASAP7_75t_$primary FILLER_ASAP7_75t_$primary \
                      FILLERxp5_ASAP7_75t_$primary]
-set clock_gate ICGx2_ASAP7_75t_$primary
+# The RTL's clock_gate wrapper instantiates this cell, and synthesis stops
+# if the netlist holds another.
+set clock_gate ICGx1_ASAP7_75t_R
 set scan_flops [dict create \
     DFFHQNx1_ASAP7_75t_$primary SDFHx1_ASAP7_75t_$primary \
     DFFHQNx2_ASAP7_75t_$primary SDFHx2_ASAP7_75t_$primary \

@@ -23,30 +23,8 @@ read_liberty -lib -overwrite $::platform(macro_lib)
 # Elaboration
 # ------------------------------------------------------------------------------
 
-# A clock_gate wrapper written as a latch and a gate is bound to the kit's
-# integrated clock gate, so that the timer and the tree builder see one cell.
-set wrapper $output/clock_gate.v
-set handle [open $wrapper w]
-puts $handle "module clock_gate (input clk, input enable, input test_enable, output gated_clk);"
-puts $handle "  $::platform(clock_gate) u_icg (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));"
-puts $handle "endmodule"
-close $handle
-
-set sources {}
-foreach file $rtl {
-    set handle [open $file r]
-    set text [read $handle]
-    close $handle
-    if {[regexp -line {^\s*module\s+clock_gate\M} $text] && ![regexp {ICGx} $text]} {
-        puts "synth: $file is replaced by the cell binding $wrapper"
-        lappend sources $wrapper
-    } else {
-        lappend sources $file
-    }
-}
-
 set defines [concat {*}[lmap define $::synth(defines) {list -D $define}]]
-read_slang -j $::threads --top $::design --keep-hierarchy {*}$defines {*}$sources
+read_slang -j $::threads --top $::design --keep-hierarchy {*}$defines {*}$rtl
 hierarchy -check -top $::design
 
 # ------------------------------------------------------------------------------
@@ -129,5 +107,14 @@ insbuf -buf $::platform(driver) A Y
 opt_clean -purge
 
 check -assert -mapped
+
+# clock gate cell
+set gates [tee -q -s result.string select -list t:ICG*]
+set others [tee -q -s result.string select -list t:ICG* t:$::platform(clock_gate) %d]
+if {[llength $gates] == 0 || [llength $others] > 0} {
+    error "synth: clock gates must all be $::platform(clock_gate): [llength $gates] gates, others [lrange $others 0 4]"
+}
+puts "synth: [llength $gates] clock gates, all $::platform(clock_gate)"
+
 tee -o $output/synth_stat.rpt stat {*}$abc_libs -liberty $::platform(macro_lib)
 write_verilog -noattr -noexpr -nohex -nodec $output/$::design.v
