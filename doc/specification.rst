@@ -381,7 +381,12 @@ Run F1's area on that core             52.5%
 Die, with a margin of 2.16 um          177.12 um by 118.80 um
 ====================================== ====================================
 
-The floorplan uses this core from run G2 on.
+The floorplan uses this core from run G2 on. Utilization of the final
+database, with cells, taps and banks over the core, must be within one point
+of 52%. One point is about 200 um2 of cells on this core, which holds the
+usual change between runs, while a larger change means that the outline no
+longer fits the design. The clock trees, hold repair and ECO add about one
+point after placement, so the placed design must be from 50% to 53%.
 
 7.2 Bank block
 --------------

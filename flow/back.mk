@@ -422,7 +422,7 @@ kit_rc_cut: $(FINAL)
 # Floorplan, scan chain and threshold-voltage targets on the final database
 check_final: $(FINAL)
 	@mkdir -p $(REPORTS)
-	CHECK_ODB=$(FINAL) CHECK_CHAINS=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.log | grep -E "^(CHECK|scan chain|check_floorplan)"; \
+	CHECK_ODB=$(FINAL) CHECK_CHAINS=1 CHECK_FINAL=1 $(OPENROAD) -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.log | grep -E "^(CHECK|scan chain|check_floorplan)"; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # Layout picture of the level, committed under doc/

@@ -37,8 +37,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set target $::floorplan(utilization)
-result [expr {abs($utilization - $target) <= 6}] \
-    [format "utilization %.1f %% (cells, taps and banks over the core), target %d %% within 6 points" $utilization $target]
+
+# The trees, hold repair and ECO add about a point after placement, so a
+# placed design may sit one point lower than the final one.
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
+set low   [expr {$final ? $target - 1 : $target - 2}]
+set high  [expr {$target + 1}]
+result [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f %% (cells, taps and banks over the core), %s %d %% to %d %%" \
+         $utilization [expr {$final ? "final" : "placed"}] $low $high]
 
 # The outline that this area asks for: the core at the target utilization,
 # 1.5:1 with the long side east-west, each side rounded up to the 2.16 um
