@@ -9,6 +9,7 @@ module config_sync (
     input  logic        in_clk,
     input  logic        in_restart_open,
     input  logic        in_partner_open,
+    input  logic        pixel_take,
     input  logic        stage_valid,
     output logic        stage_ready,
     input  logic [1:0]  stage_pass,
@@ -27,6 +28,7 @@ module config_sync (
     input  logic        entry_accept,
     output logic [1:0]  entry_pass,
     output logic [5:0]  entry_tag,
+    output logic        entry_replace,
     output logic [15:0] entry_step_x,
     output logic [15:0] entry_step_y,
     output logic [23:0] entry_offset_x,
@@ -34,7 +36,7 @@ module config_sync (
     output logic [7:0]  entry_scale
 );
 
-    localparam int ENTRY_BITS = 96;
+    localparam int ENTRY_BITS = 97;
 
     logic                  request_toggle;
     logic                  ack_toggle;
@@ -82,8 +84,26 @@ module config_sync (
         .gated_clk   (stage_clk)
     );
 
+    // same-group marks
+    // Packets come only between groups, so a packet whose pass had one taken
+    // since the last pixel word belongs to the same group and replaces it.
+    // The 6-bit tag alone cannot tell that group from one 64 groups later.
+    logic [3:0] same_group;
+    logic       stage_replace;
+
+    assign stage_replace = same_group[stage_pass];
+
+    always_ff @(posedge in_clk) begin
+        if (in_restart_open || pixel_take) begin
+            same_group <= 4'd0;
+        end else if (stage_take) begin
+            same_group[stage_pass] <= 1'b1;
+        end
+    end
+
     always_ff @(posedge stage_clk) begin
-        staged <= {stage_scale, stage_offset_y, stage_offset_x, stage_step_y, stage_step_x, stage_tag, stage_pass};
+        staged <= {stage_replace, stage_scale, stage_offset_y, stage_offset_x, stage_step_y, stage_step_x,
+                   stage_tag, stage_pass};
     end
 
     // ========================================================================
@@ -127,6 +147,7 @@ module config_sync (
         entry <= staged;
     end
 
-    assign {entry_scale, entry_offset_y, entry_offset_x, entry_step_y, entry_step_x, entry_tag, entry_pass} = entry;
+    assign {entry_replace, entry_scale, entry_offset_y, entry_offset_x, entry_step_y, entry_step_x,
+            entry_tag, entry_pass} = entry;
 
 endmodule

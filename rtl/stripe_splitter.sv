@@ -162,6 +162,7 @@ module stripe_splitter #(
     logic         entry_accept;
     logic [1:0]   entry_pass;
     logic [5:0]   entry_tag;
+    logic         entry_replace;
     logic [15:0]  entry_step_x;
     logic [15:0]  entry_step_y;
     logic [23:0]  entry_offset_x;
@@ -189,6 +190,7 @@ module stripe_splitter #(
         .in_clk            (in_clk),
         .in_restart_open   (in_restart_open),
         .in_partner_open   (in_partner_open),
+        .pixel_take        (pixel_valid && pixel_ready),
         .stage_valid       (stage_valid),
         .stage_ready       (stage_ready),
         .stage_pass        (stage_pass),
@@ -205,6 +207,7 @@ module stripe_splitter #(
         .entry_accept      (entry_accept),
         .entry_pass        (entry_pass),
         .entry_tag         (entry_tag),
+        .entry_replace     (entry_replace),
         .entry_step_x      (entry_step_x),
         .entry_step_y      (entry_step_y),
         .entry_offset_x    (entry_offset_x),
@@ -248,6 +251,7 @@ module stripe_splitter #(
         .entry_accept        (entry_accept),
         .entry_pass          (entry_pass),
         .entry_tag           (entry_tag),
+        .entry_replace       (entry_replace),
         .entry_step_x        (entry_step_x),
         .entry_step_y        (entry_step_y),
         .entry_offset_x      (entry_offset_x),

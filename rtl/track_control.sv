@@ -24,6 +24,7 @@ module track_control (
     output logic        entry_accept,
     input  logic [1:0]  entry_pass,
     input  logic [5:0]  entry_tag,
+    input  logic        entry_replace,
     input  logic [15:0] entry_step_x,
     input  logic [15:0] entry_step_y,
     input  logic [23:0] entry_offset_x,
@@ -195,6 +196,8 @@ module track_control (
     // ========================================================================
     // Pass table
     // ========================================================================
+    // Each pass holds its current entry and up to two later ones, pending and
+    // waiting, from packets of two different groups in stream order.
     logic [PASSES-1:0]       current_valid;
     logic [PASSES-1:0][15:0] current_step_x;
     logic [PASSES-1:0][15:0] current_step_y;
@@ -211,17 +214,35 @@ module track_control (
     logic [PASSES-1:0][23:0] pending_offset_y;
     logic [PASSES-1:0][7:0]  pending_scale;
 
+    logic [PASSES-1:0]       waiting_valid;
+    logic [PASSES-1:0][5:0]  waiting_tag;
+    logic [PASSES-1:0][15:0] waiting_step_x;
+    logic [PASSES-1:0][15:0] waiting_step_y;
+    logic [PASSES-1:0][23:0] waiting_offset_x;
+    logic [PASSES-1:0][23:0] waiting_offset_y;
+    logic [PASSES-1:0][7:0]  waiting_scale;
+
     // ------------------------------------------------------------------------
     // Apply rule
     // ------------------------------------------------------------------------
     logic [5:0] start_distance;
     logic [5:0] tag_distance;
+    logic [5:0] waiting_distance;
+    logic       track_live;
+    logic       apply_waiting;
     logic       apply;
 
-    assign start_distance = start_group - release_ptr;
-    assign tag_distance   = pending_tag[track_pass] - release_ptr;
+    assign start_distance   = start_group - release_ptr;
+    assign tag_distance     = pending_tag[track_pass] - release_ptr;
+    assign waiting_distance = waiting_tag[track_pass] - release_ptr;
+    assign track_live       = s0_valid && !release_block;
 
-    assign apply = s0_valid && !release_block && pending_valid[track_pass] &&
+    // A waiting entry is never due, since it replaces the pending one as
+    // soon as the release pointer reaches its tag.
+    assign apply_waiting = track_live && waiting_valid[track_pass] &&
+                           (start_distance >= waiting_distance);
+
+    assign apply = track_live && pending_valid[track_pass] &&
                    (pending_due[track_pass] || (start_distance >= tag_distance));
 
     // ------------------------------------------------------------------------
@@ -231,9 +252,6 @@ module track_control (
     logic [5:0] move_distance;
     logic       entry_due;
 
-    assign entry_accept = entry_valid && !restart_open &&
-                          (!pending_valid[entry_pass] || (pending_tag[entry_pass] == entry_tag));
-
     assign entry_distance = entry_tag - release_ptr;
     assign move_distance  = release_write_value - release_ptr;
 
@@ -242,81 +260,142 @@ module track_control (
     assign entry_due = (entry_distance == 6'd0) || (entry_distance > 6'd32) ||
                        (release_load && (entry_distance <= move_distance));
 
+    // A third packet from a new group waits while both later entries are
+    // held, which the stream rules allow only after a slot has freed.
+    assign entry_accept = entry_valid && !restart_open &&
+                          (entry_replace || entry_due || !waiting_valid[entry_pass]);
+
     for (genvar pass = 0; pass < PASSES; pass++) begin : g_pass
         logic        take_entry;
-        logic        apply_entry;
-        logic        move_hit;
-        logic [5:0]  pending_distance;
+        logic        use_pending;
+        logic        use_waiting;
+        logic        pending_hit;
+        logic        waiting_hit;
+        logic [5:0]  pending_gap;
+        logic [5:0]  waiting_gap;
+        logic        kept_valid;
+        logic        kept_due;
+        logic        kept_from_waiting;
+        logic        later_valid;
+        logic        promote;
+        logic        pending_from_entry;
+        logic        waiting_from_entry;
+        logic        pending_load;
         logic        valid;
         logic        due;
+        logic        later;
         logic        loaded;
         logic        pending_clk;
+        logic        waiting_clk;
         logic        current_clk;
         logic [5:0]  tag;
+        logic [5:0]  later_tag;
         logic [87:0] pending_entry;
+        logic [87:0] waiting_entry;
         logic [87:0] current_entry;
 
-        assign take_entry       = entry_accept && (entry_pass == pass);
-        assign apply_entry      = apply && (track_pass == pass);
-        assign pending_distance = tag - release_ptr;
-        assign move_hit         = release_load && (pending_distance <= move_distance);
+        assign take_entry  = entry_accept && (entry_pass == pass);
+        assign use_waiting = apply_waiting && (track_pass == pass);
+        assign use_pending = apply && !apply_waiting && (track_pass == pass);
+
+        assign pending_gap = tag - release_ptr;
+        assign waiting_gap = later_tag - release_ptr;
+        assign pending_hit = release_load && (pending_gap <= move_distance);
+        assign waiting_hit = release_load && (waiting_gap <= move_distance);
+
+        // entries left after a track start, then after a pointer move
+        assign kept_from_waiting = use_pending || (later && waiting_hit && !use_waiting);
+        assign kept_valid        = use_waiting ? 1'b0 : (use_pending ? later : valid);
+        assign later_valid       = later && !kept_from_waiting && !use_waiting;
+        assign kept_due          = (kept_from_waiting ? waiting_hit : (due || pending_hit)) &&
+                                   kept_valid;
+        assign promote           = later && waiting_hit && !use_pending && !use_waiting;
+
+        // a taken packet lands on the newest entry or after it
+        assign pending_from_entry = take_entry &&
+                                    (entry_due || !kept_valid || (entry_replace && !later_valid));
+        assign waiting_from_entry = take_entry && !pending_from_entry;
+        assign pending_load       = pending_from_entry || (kept_from_waiting && later);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 valid <= 1'b0;
                 due   <= 1'b0;
+                later <= 1'b0;
             end else if (restart_open) begin
                 valid <= 1'b0;
                 due   <= 1'b0;
-            end else if (take_entry) begin
-                valid <= 1'b1;
-                due   <= entry_due || (valid && !apply_entry && (due || move_hit));
-            end else if (apply_entry) begin
-                valid <= 1'b0;
-                due   <= 1'b0;
-            end else if (move_hit) begin
-                due <= 1'b1;
+                later <= 1'b0;
+            end else begin
+                valid <= kept_valid || take_entry;
+                later <= (later_valid && !(take_entry && entry_due)) || waiting_from_entry;
+                if (pending_from_entry) begin
+                    due <= entry_due || (entry_replace && kept_due);
+                end else begin
+                    due <= kept_due;
+                end
             end
         end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 loaded <= 1'b0;
-            end else if (apply_entry) begin
+            end else if (use_pending || use_waiting) begin
                 loaded <= 1'b1;
             end
         end
 
         clock_gate u_pending_gate (
             .clk         (clk),
-            .enable      (take_entry),
+            .enable      (pending_load),
             .test_enable (test_enable),
             .gated_clk   (pending_clk)
         );
 
         always_ff @(posedge pending_clk) begin
-            tag           <= entry_tag;
-            pending_entry <= {entry_scale, entry_offset_y, entry_offset_x, entry_step_y, entry_step_x};
+            if (pending_from_entry) begin
+                tag           <= entry_tag;
+                pending_entry <= {entry_scale, entry_offset_y, entry_offset_x, entry_step_y, entry_step_x};
+            end else begin
+                tag           <= later_tag;
+                pending_entry <= waiting_entry;
+            end
+        end
+
+        clock_gate u_waiting_gate (
+            .clk         (clk),
+            .enable      (waiting_from_entry),
+            .test_enable (test_enable),
+            .gated_clk   (waiting_clk)
+        );
+
+        always_ff @(posedge waiting_clk) begin
+            later_tag     <= entry_tag;
+            waiting_entry <= {entry_scale, entry_offset_y, entry_offset_x, entry_step_y, entry_step_x};
         end
 
         clock_gate u_current_gate (
             .clk         (clk),
-            .enable      (apply_entry),
+            .enable      (use_pending || use_waiting),
             .test_enable (test_enable),
             .gated_clk   (current_clk)
         );
 
         always_ff @(posedge current_clk) begin
-            current_entry <= pending_entry;
+            current_entry <= use_waiting ? waiting_entry : pending_entry;
         end
 
         assign pending_valid[pass] = valid;
         assign pending_due[pass]   = due;
         assign pending_tag[pass]   = tag;
+        assign waiting_valid[pass] = later;
+        assign waiting_tag[pass]   = later_tag;
         assign current_valid[pass] = loaded;
 
         assign {pending_scale[pass], pending_offset_y[pass], pending_offset_x[pass],
                 pending_step_y[pass], pending_step_x[pass]} = pending_entry;
+        assign {waiting_scale[pass], waiting_offset_y[pass], waiting_offset_x[pass],
+                waiting_step_y[pass], waiting_step_x[pass]} = waiting_entry;
         assign {current_scale[pass], current_offset_y[pass], current_offset_x[pass],
                 current_step_y[pass], current_step_x[pass]} = current_entry;
     end
@@ -324,7 +403,7 @@ module track_control (
     // ========================================================================
     // S1 register
     // ========================================================================
-    // Both candidate entries are added to the origin in parallel and the
+    // The three candidate entries are added to the origin in parallel and the
     // apply decision selects the sum, to keep the compare off the adder path.
     // A current entry never loaded since core reset reads as zero.
     logic        current_selected;
@@ -339,6 +418,8 @@ module track_control (
     logic [23:0] current_start_y;
     logic [23:0] pending_start_x;
     logic [23:0] pending_start_y;
+    logic [23:0] waiting_start_x;
+    logic [23:0] waiting_start_y;
 
     assign current_selected     = current_valid[track_pass];
     assign current_step_x_sel   = current_selected ? current_step_x[track_pass]   : 16'd0;
@@ -354,6 +435,8 @@ module track_control (
     assign current_start_y = current_offset_y_sel + origin_y_position;
     assign pending_start_x = pending_offset_x[track_pass] + origin_x_position;
     assign pending_start_y = pending_offset_y[track_pass] + origin_y_position;
+    assign waiting_start_x = waiting_offset_x[track_pass] + origin_x_position;
+    assign waiting_start_y = waiting_offset_y[track_pass] + origin_y_position;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -368,7 +451,13 @@ module track_control (
     always_ff @(posedge clk) begin
         length        <= track_length;
         release_value <= track_release;
-        if (apply) begin
+        if (apply_waiting) begin
+            start_x <= waiting_start_x;
+            start_y <= waiting_start_y;
+            step_x  <= waiting_step_x[track_pass];
+            step_y  <= waiting_step_y[track_pass];
+            scale   <= waiting_scale[track_pass];
+        end else if (apply) begin
             start_x <= pending_start_x;
             start_y <= pending_start_y;
             step_x  <= pending_step_x[track_pass];
