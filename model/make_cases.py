@@ -9,7 +9,7 @@ from pathlib import Path
 
 from stripe_model import (
     Entry, StripeSplitter, decode_packet, decode_track, design_lanes, encode_packet,
-    encode_track, lane_positions, needed_span, step_limits,
+    encode_track, lane_positions, needed_span, pack_samples, step_limits,
 )
 
 LANES = design_lanes()
@@ -47,6 +47,11 @@ def pixels(value):
     return lambda column, row: value
 
 
+def shifted(pixel, groups):
+    """A pattern moved on by whole column groups."""
+    return lambda column, row: pixel(column - 8 * groups, row)
+
+
 def px(value):
     """Pixels to Q9.9."""
     return round(value * 512)
@@ -63,14 +68,33 @@ def q15(value):
 class Case:
     def __init__(self, name, info, pixel, expect_error=0):
         self.name = name
-        self.info = info
+        self.info = [info]
         self.pixel = pixel
         self.expect_error = expect_error
         self.ingress = []
         self.tracks = []
         self.groups = 0
         self.entries = {number: [(0, Entry())] for number in range(4)}
+        self.sent = {number: [Entry()] for number in range(4)}
+        self.keys = {}
         self.verify = None
+
+    # ---- parts --------------------------------------------------------------
+
+    def fill_needed(self):
+        self.fill_to(max([self.groups] + [track["need"] for track in self.tracks]))
+        return self.groups
+
+    def begin_part(self, pixel):
+        """Start a part of a longer case after every group that its tracks
+        need so far. Returns the part's first group, and the part's pattern
+        starts there as it would at group 0 of a case of its own."""
+        base = self.fill_needed()
+        self.pixel = shifted(pixel, base)
+        return base
+
+    def describe(self, text):
+        self.info.append(text)
 
     # ---- ingress ------------------------------------------------------------
 
@@ -78,6 +102,7 @@ class Case:
         data = encode_packet(pass_number, step_x, step_y, offset_x, offset_y, scale)
         self.ingress.append((1, data))
         _, entry = decode_packet(data, LANES)
+        self.sent[pass_number].append(entry)
         history = self.entries[pass_number]
         if history[-1][0] == self.groups and len(history) > 1:
             history[-1] = (self.groups, entry)
@@ -127,10 +152,17 @@ class Case:
                 last_group = group_high if last_group is None else max(last_group, group_high)
         self.tracks.append({
             "pass": pass_number, "x": x, "y": y, "length": length,
-            "start": start_group, "first": min(first_group, start_group),
+            "start": start_group, "first": min(first_group, start_group), "last": last_group,
             "need": last_group + 1 if need is None else need,
             "release": release, "entry": entry, "row_start": row_start,
         })
+
+    def key(self):
+        """Hold the last track to egress words that no other entry of its
+        pass sent so far would give."""
+        track = self.tracks[-1]
+        others = [entry for entry in self.sent[track["pass"]] if entry != track["entry"]]
+        self.keys[len(self.tracks) - 1] = list(dict.fromkeys(others))
 
     # ---- output -------------------------------------------------------------
 
@@ -155,11 +187,14 @@ class Case:
                                 track["x"] % (1 << 18), track["y"])
             tracks.append((track["need"], word, track["row_start"]))
 
-        model = StripeSplitter(LANES)
+        model = KeyedModel(LANES, self.keys)
         egress, error = model.run(self.ingress, [(need, word) for need, word, _ in tracks])
         for index, (track, used) in enumerate(zip(self.tracks, model.track_entries)):
             if track["entry"] != used:
                 raise AssertionError(f"{self.name}: track {index} uses an entry not intended")
+        for index, entry in model.clashes:
+            raise AssertionError(f"{self.name}: key track {index} gives the same words"
+                                 f" with {entry}")
         if error != self.expect_error:
             raise AssertionError(f"{self.name}: trk_error {error}, intended {self.expect_error},"
                                  f" causes {model.error_causes[:8]}")
@@ -183,11 +218,34 @@ class Case:
         lines.append(f"{error:017x}\n")
         Path(f"{stem}.egress.hex").write_text(HEADER + "".join(lines))
 
-        Path(f"{stem}.info.txt").write_text(" ".join(self.info.split()) + "\n")
+        paragraphs = [" ".join(text.split()) for text in self.info]
+        Path(f"{stem}.info.txt").write_text("\n\n".join(paragraphs) + "\n")
 
         cycles = sum(track["length"] for track in self.tracks)
         print(f"{self.name + SUFFIX:21} {len(self.ingress):6} ingress {len(tracks):5} tracks "
               f"{len(egress):6} egress {cycles:6} cycles  groups {self.groups:3}  trk_error {error}")
+
+
+class KeyedModel(StripeSplitter):
+    """Model that also samples each key track with the other entries of its
+    pass, on the window as it stands when the track runs."""
+
+    def __init__(self, lanes, keys):
+        super().__init__(lanes)
+        self.keys = keys
+        self.clashes = []
+
+    def _track(self, index, need, track):
+        words = super()._track(index, need, track)
+        seen = [data for _, data in words]
+        for entry in self.keys.get(index, []):
+            samples = []
+            for cycle in range(track.length):
+                samples.extend(self._sample(x, y, entry.scale)
+                               for x, y in lane_positions(entry, track, self.lanes, cycle))
+            if pack_samples(samples) == seen:
+                self.clashes.append((index, entry))
+        return words
 
 
 def configure_all(case, entries):
@@ -248,10 +306,10 @@ throughput figure and the activity for power.
 def config_update():
     case = Case("config_update", f"""
 Configuration updates during tracks of the same pass: a pass-2 packet tagged 10 while
-pass-2 tracks over groups 3 to 6 still run, two pass-1 packets with one tag (replace),
-two pass-0 packets with a group between, and the stream-rule limit at step_x
-{step_limits(LANES)[0]} ({step_limits(LANES)[0] / 32768:.3f} pixel at {LANES} lanes, second pass-3
-packet right after the last group its predecessor's track needs). O1, R1.
+pass-2 tracks over groups 3 to 6 still run, two pass-1 packets of one group (the second
+replaces the first), two pass-0 packets with a group between, and a pass-3 track at step_x
+{step_limits(LANES)[0]} ({step_limits(LANES)[0] / 32768:.3f} pixel at {LANES} lanes) with the next pass-3
+packet right after the last group that the track needs. O1, R1.
 """, layout(2))
     configure_all(case, [
         (q15(0.10), q15(0.004), q15(0.5), q15(0.25), 128),
@@ -279,7 +337,7 @@ packet right after the last group its predecessor's track needs). O1, R1.
     case.track(1, px(112.5), px(16), 6)
     case.track(3, px(115), px(20), 4)
 
-    # one group between: the second pass-0 packet waits for the first
+    # two pass-0 packets with one group between
     case.packet(0, q15(0.07), q15(0.001), q15(0.5), q15(0.5), 96)
     case.fill_to(19)
     case.track(0, px(144.25), px(8), 2)
@@ -288,9 +346,8 @@ packet right after the last group its predecessor's track needs). O1, R1.
     case.track(0, px(153), px(18), 8)
     case.track(1, px(152), px(6), 4)
 
-    # stream-rule limit: the pass-3 track at the step_x limit (1.0 for 12 lanes,
-    # 0.733 for 16) needs groups 22 to 26, and the next pass-3 packet follows
-    # group 26 at once
+    # The pass-3 track at the step_x limit (1.0 for 12 lanes, 0.733 for 16)
+    # needs groups 22 to 26, and the next pass-3 packet follows group 26 at once.
     step_x_limit, _ = step_limits(LANES)
     case.packet(3, step_x_limit, q15(0.05), q15(0.25), q15(0.5), 128)
     case.fill_to(26)
@@ -302,6 +359,13 @@ packet right after the last group its predecessor's track needs). O1, R1.
     case.track(3, px(217), px(20), 6)
     case.track(2, px(220), px(14), 6)
     case.track(0, px(224), px(10), 6)
+
+    # The idle pass comes last because it leaves two pass-3 entries held, and
+    # a pass-3 packet after it would be a third, which stream rule 2 forbids.
+    other_pass(case)
+    waiting_entries(case)
+    waiting_each_pass(case)
+    idle_pass(case)
     return case
 
 
@@ -596,6 +660,8 @@ its due flag clear, so a track starting at the new pointer keeps the old entry. 
         case.track(number, px(8 * after + 3), px(row), 3, release=after)
         filler = number
     case.track(filler, px(8 * (release + 1) + 1), px(14), 4)
+
+    tag_lap(case)
     return case
 
 
@@ -620,6 +686,278 @@ before. The final trk_error of 0 assumes that the flag was clear before. R4, R5,
     case.fill_to(8)
     case.track(0, px(34), px(8), 6)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Parts of the configuration cases
+# ----------------------------------------------------------------------------
+
+def reads_up_to(case, group):
+    track = case.tracks[-1]
+    if track["last"] != group:
+        raise AssertionError(f"{case.name}: track {len(case.tracks) - 1} reads up to group"
+                             f" {track['last']}, intended {group}")
+
+
+def tag_lap(case):
+    base = case.begin_part(layout(9))
+    case.describe(f"""
+From group {base}: a pass-3 packet at group {base + 4} is held behind the pass's entry of
+group {base}, which a pass-3 track at group {base + 2} makes current, and its due flag is
+set as passes 0 to 2 move the release pointer one group at a time to {base + 61}. A second
+pass-3 packet comes at group {base + 68}, one lap later, so its 6-bit tag is also
+{(base + 4) % 64}. The pass-3 track at group {base + 61}, which reads groups {base + 61} to
+{base + 67}, must use the packet of group {base + 4}, and the track at group {base + 68} the
+packet of group {base + 68}. C1.
+""")
+    configure_all(case, [
+        (q15(0.20), q15(0.002), q15(0.5), q15(0.25), 128),
+        (q15(0.15), q15(-0.002), q15(0.25), q15(0.5), 112),
+        (q15(0.25), q15(0.001), q15(0.75), q15(0.75), 144),
+        (q15(0.10), q15(0.0), q15(0.25), q15(0.5), 40),
+    ])
+    case.fill_to(base + 4)
+    case.packet(3, q15(0.25), q15(0.003), q15(0.5), q15(0.25), 200)
+    case.fill_to(base + 7)
+    case.track(3, px(8 * base + 17), px(10), 3)
+
+    # release pointer one group a track
+    for group in range(base + 3, base + 61):
+        number = (group - base) % 3
+        case.track(number, px(8 * group + 1), px(6 + 3 * number + (group - base) % 7), 2)
+        case.fill_to(min(group + 8, base + 68))
+
+    # The track at group 61 of the part waits for group 70, so that the packet
+    # of group 68 is certainly at the core when it starts.
+    case.fill_to(base + 68)
+    case.packet(3, q15(0.18), q15(-0.003), q15(1.25), q15(0.75), 120)
+    case.fill_to(base + 71)
+    case.track(3, px(8 * (base + 61) + 1), px(14), 214 // LANES, need=base + 71)
+    reads_up_to(case, base + 67)
+    case.key()
+    case.track(3, px(8 * (base + 68) + 2), px(9), 4)
+    case.key()
+
+
+def idle_pass(case):
+    base = case.begin_part(layout(10))
+    case.describe(f"""
+From group {base}: two packets for pass 3, at groups {base} and {base + 4}, with no pass-3
+track to use either, so both stay held to the end of the stream. A pass-0 packet follows at
+group {base + 8}, and a 4-cycle pass-0 track at group {base + 8} reads groups {base + 8} and
+{base + 9}. The pass-0 packet and the pixel words behind it must not wait for pass 3, and
+the track must use the packet of group {base + 8}. C2, R1.
+""")
+    case.packet(0, q15(0.15), q15(0.002), q15(0.5), q15(0.25), 128)
+    case.packet(3, q15(0.12), q15(-0.002), q15(0.25), q15(0.75), 96)
+    case.fill_to(base + 4)
+    case.track(0, px(8 * base + 9), px(8), 2, release=base)
+    case.packet(3, q15(0.20), q15(0.001), q15(1.0), q15(0.5), 200)
+    case.fill_to(base + 8)
+    case.packet(0, q15(0.16), q15(-0.001), q15(1.25), q15(0.5), 176)
+    case.fill_to(base + 14)
+    case.track(0, px(8 * base + 65), px(12), 4, release=base + 4)
+    reads_up_to(case, base + 9)
+    case.key()
+
+
+def other_pass(case):
+    base = case.begin_part(layout(11))
+    case.describe(f"""
+From group {base}: pass 0 holds a packet of group {base + 2} as its pending entry and one of
+group {base + 5} as its waiting entry, and a pass-2 packet of group {base + 5} follows. The
+sequencer first runs a pass-1 track that reads group {base + 5}, then a pass-0 track that
+reads group {base + 2}, which must use the packet of group {base + 2}. Later tracks of
+passes 0 and 2 at group {base + 6} use the packets of group {base + 5}. C3.
+""")
+    case.packet(0, q15(0.10), q15(0.002), q15(0.5), q15(0.25), 128)
+    case.packet(1, q15(0.15), q15(-0.002), q15(1.0), q15(0.5), 112)
+    case.packet(2, q15(0.12), q15(0.001), q15(0.25), q15(0.75), 144)
+    case.fill_to(base + 2)
+    case.track(0, px(8 * base + 1), px(6), 1, release=base)
+    case.track(1, px(8 * base + 2), px(12), 1, release=base)
+    case.track(2, px(8 * base + 3), px(18), 1, release=base)
+    case.packet(0, q15(0.12), q15(0.003), q15(0.5), q15(0.5), 200)
+    case.fill_to(base + 5)
+    case.packet(0, q15(0.08), q15(-0.003), q15(1.5), q15(0.25), 64)
+    case.packet(2, q15(0.18), q15(0.002), q15(0.75), q15(1.0), 176)
+    case.fill_to(base + 9)
+    case.track(1, px(8 * base + 40.5), px(10), 2, release=base)
+    case.track(0, px(8 * base + 16.5), px(14), 2, release=base)
+    case.key()
+    case.track(0, px(8 * base + 49), px(15), 2)
+    case.key()
+    case.track(2, px(8 * base + 50), px(16), 2)
+    case.key()
+
+
+def waiting_entries(case):
+    base = case.begin_part(layout(12))
+    case.describe(f"""
+From group {base}: waiting entries on every path. A pass-1 track at group {base + 10} takes
+the waiting entry of group {base + 9} directly while the pending one of group {base + 6} is
+not yet current. Two pass-2 packets at group {base + 11}, with a pass-0 packet between them,
+make one waiting entry, which the second replaces, so a pass-2 track at group {base + 8}
+uses the pending entry of group {base + 7} and one at group {base + 12} the second packet of
+group {base + 11}. Pass 3 gets packets at groups {base + 3} and {base + 5} and no track
+before group {base + 40}, so the release pointer reaching {base + 5} makes the waiting
+entry pending with its due flag set, and a pass-3 track at group {base + 40} still uses it
+after the pointer has passed group {base + 37}. A pass-0 packet at group {base + 16}
+follows three other packets, so with the bench's timing it arrives after a track has moved
+the release pointer to {base + 16}, and it then drops the pass's older entry of group
+{base + 11}. The third pass-3 packet comes at group {base + 41}, 36 groups after the
+second. C2, C3.
+""")
+    configure_all(case, [
+        (q15(0.10), q15(0.002), q15(0.5), q15(0.25), 128),
+        (q15(0.12), q15(-0.002), q15(0.25), q15(0.5), 112),
+        (q15(0.14), q15(0.001), q15(0.75), q15(0.75), 144),
+        (q15(0.08), q15(0.0), q15(0.25), q15(0.5), 96),
+    ])
+    case.fill_to(base + 3)
+    for number in range(4):
+        case.track(number, px(8 * base + 4 * number + 1), px(6 + 5 * number), 2, release=base)
+
+    case.packet(3, q15(0.11), q15(0.003), q15(0.5), q15(0.75), 40)
+    case.fill_to(base + 5)
+    case.packet(3, q15(0.09), q15(-0.001), q15(1.0), q15(0.25), 208)
+    case.fill_to(base + 6)
+    case.packet(1, q15(0.13), q15(0.002), q15(1.25), q15(0.5), 56)
+    case.fill_to(base + 7)
+    case.packet(2, q15(0.07), q15(-0.002), q15(0.5), q15(1.0), 184)
+    case.fill_to(base + 9)
+    case.packet(1, q15(0.15), q15(-0.003), q15(0.75), q15(0.75), 232)
+    case.fill_to(base + 11)
+    case.packet(2, q15(0.16), q15(0.001), q15(0.25), q15(0.25), 24)
+    case.packet(0, q15(0.06), q15(0.002), q15(1.5), q15(0.5), 168)
+    case.packet(2, q15(0.11), q15(-0.001), q15(1.0), q15(0.5), 248)
+
+    # The release pointer reaches the second pass-3 tag only from a track
+    # offered after that group is complete, so the packet is already waiting.
+    for group in (2, 3, 4):
+        case.track(0, px(8 * (base + group) + 1), px(8 + group), 2, release=base + group)
+    case.track(0, px(8 * (base + 6) + 1), px(11), 2, release=base + 6)
+
+    # waiting entry taken directly, then the pending one of a replaced pair
+    case.track(1, px(8 * base + 81), px(13), 2, release=base + 7)
+    case.key()
+    case.track(2, px(8 * base + 65), px(24), 2, release=base + 8, need=base + 12)
+    case.key()
+    case.fill_to(base + 14)
+    case.track(2, px(8 * base + 97), px(9), 2, release=base + 12)
+    case.key()
+
+    # The pass-1 track at group 15 of the part moves the release pointer to 16
+    # as soon as group 15 is complete, while the three packets ahead of the
+    # pass-0 one cross to the core one after the other.
+    case.fill_to(base + 16)
+    case.packet(1, q15(0.10), q15(0.004), q15(0.5), q15(0.5), 72)
+    case.packet(2, q15(0.13), q15(-0.004), q15(0.75), q15(0.25), 152)
+    case.packet(1, q15(0.14), q15(0.003), q15(1.25), q15(0.75), 216)
+    case.packet(0, q15(0.09), q15(-0.002), q15(0.25), q15(0.75), 88)
+    case.track(1, px(8 * (base + 15) + 1), px(15), 1, release=base + 16, need=base + 16)
+    reads_up_to(case, base + 15)
+    case.fill_to(base + 19)
+    case.track(0, px(8 * (base + 16) + 1), px(12), 3)
+    case.key()
+    case.track(1, px(8 * (base + 17) + 1), px(5), 2)
+    case.key()
+    case.track(2, px(8 * (base + 17) + 2), px(19), 2)
+    case.key()
+
+    # The release pointer passes the second pass-3 tag by more than 32 groups.
+    for group in range(base + 18, base + 40):
+        number = (group - base) % 3
+        case.track(number, px(8 * group + 1), px(6 + 4 * number + (group - base) % 5), 2)
+        case.fill_to(min(group + 8, base + 41))
+    case.fill_to(base + 41)
+    case.packet(3, q15(0.12), q15(0.002), q15(0.75), q15(0.5), 136)
+    case.fill_to(base + 44)
+    case.track(3, px(8 * (base + 40) + 1), px(10), 2, need=base + 42)
+    case.key()
+    case.track(3, px(8 * (base + 42) + 1), px(16), 2)
+    case.key()
+    case.track(0, px(8 * (base + 42) + 3), px(20), 2)
+
+
+def waiting_each_pass(case):
+    base = case.begin_part(layout(13))
+
+    # The rows keep every key track on partial dose, where entries differ.
+    rows = [6, 11, 17, 22]
+    promoted_rows = [9, 6, 14, 8]
+
+    def update(number, index):
+        sign = -1 if (number + index) % 2 else 1
+        return (q15(0.05 + 0.012 * number + 0.007 * index),
+                sign * (75 + 29 * number + 13 * index),
+                q15(0.125 * ((3 * number + index) % 8)),
+                q15(0.0625 * ((5 * number + 2 * index) % 16)),
+                (96 + 37 * number + 53 * index) % 160 + 64)
+
+    def send(index, numbers=range(4)):
+        for number in numbers:
+            case.packet(number, *update(number, index))
+
+    # waiting entries kept through release moves short of their tags
+    # The two pass-3 tracks ahead of the key tracks end after the waiting
+    # packets are taken, so the first release move lands before a key track.
+    case.fill_to(base + 1)
+    send(0)
+    case.fill_to(base + 3)
+    send(1)
+    case.fill_to(base + 5)
+    case.track(3, px(8 * base + 1), px(rows[3]), 2, release=base, need=base + 5)
+    case.track(3, px(8 * base + 3), px(rows[0]), 8, release=base)
+    for number in range(4):
+        case.track(number, px(8 * (base + 2) + 1 + number), px(rows[number]), 2,
+                   release=base + 2)
+        case.key()
+
+    # waiting entries taken directly, then kept as current
+    case.fill_to(base + 6)
+    send(2)
+    for number in range(4):
+        case.track(number, px(8 * (base + 6) + 1 + number), px(rows[3 - number]), 24,
+                   release=base + 2)
+        case.key()
+    for number in range(4):
+        case.track(number, px(8 * (base + 6) + 2 * number), px(rows[number] + 1), 6)
+        case.key()
+
+    # waiting entries promoted past their tags
+    # The mover and the filler belong to a pass with no entry held, and the
+    # filler lets the move land before the next track reads its entry.
+    promotions = []
+    for mover, numbers in ((0, (1, 2, 3)), (1, (0,))):
+        pending = case.fill_needed()
+        send(3 + mover, numbers)
+        case.fill_to(pending + 2)
+        send(5 + mover, numbers)
+        passed = pending + 3
+        case.fill_to(passed + 1)
+        case.track(mover, px(8 * (pending - 1) + 1), px(rows[mover]), 2,
+                   release=passed, need=passed + 1)
+        case.track(mover, px(8 * passed + 2), px(rows[mover] + 4), 16, release=passed)
+        for number in numbers:
+            case.track(number, px(8 * passed + 3 + number), px(promoted_rows[number]), 6,
+                       release=passed)
+            case.key()
+        promotions.append((pending, passed))
+    case.fill_needed()
+
+    (first, first_passed), (second, second_passed) = promotions
+    case.describe(f"""
+From group {base}: every pass has a pending entry of group {base + 1} and a waiting entry
+of group {base + 3}, and its track at group {base + 2}, after release moves that stay short
+of group {base + 3}, must use the pending entry. Every pass then gets a waiting entry of
+group {base + 6}, which its 24-cycle track at group {base + 6} takes directly, and its next
+track uses that entry as the current one. Last, passes 1 to 3 get entries of groups
+{first} and {first + 2} and pass 0 entries of groups {second} and {second + 2}, and a
+pass-0 or pass-1 track moves the release pointer past the waiting tag, to {first_passed}
+and to {second_passed}. The waiting entry becomes pending, so the pass's next track, which
+starts after a 16-cycle track, must use it and not the older entry. C2, C3.
+""")
 
 
 BUILDERS = [workload, config_update, gray_saturation, window_full_empty, limits,

@@ -188,11 +188,10 @@ def pack_samples(samples):
 # ----------------------------------------------------------------------------
 
 @dataclass
-class Pending:
+class Update:
     entry: Entry
-    tag: int
-    taken_at: int
-    fill: int
+    group: int
+    used_by: int = None
 
 
 class StripeSplitter:
@@ -202,7 +201,8 @@ class StripeSplitter:
         self.lanes = lanes
         self.banks = [[0] * BANK_WORDS for _ in range(BANKS)]
         self.current = [Entry() for _ in range(4)]
-        self.pending = [None] * 4
+        self.updates = [[] for _ in range(4)]
+        self.same_group = [False] * 4
         self.trk_error = 0
 
         # ingress side
@@ -231,19 +231,48 @@ class StripeSplitter:
             bank = (block_column + 4 * block_row) % BANKS
             address = (block_row << 3) | (block_column >> 3)
             self.banks[bank][address] = (data >> (64 * half)) & ((1 << 64) - 1)
+        self.same_group = [False] * 4
         self.word_in_group += 1
         if self.word_in_group == WORDS_PER_GROUP:
             self.word_in_group = 0
             self.fill += 1
 
+    def outstanding(self, pass_number):
+        return [update for update in self.updates[pass_number] if update.used_by is None]
+
+    def _earliest_state(self, group):
+        """First release state under which the writer can reach a group."""
+        state = 0
+        while self.release_log[state][1] + WINDOW_GROUPS < group:
+            state += 1
+        return state
+
     def _take_packet(self, data):
         pass_number, entry = decode_packet(data, self.lanes)
-        tag = self.fill % POINTER_MODULUS
-        waiting = self.pending[pass_number]
-        if waiting is not None and waiting.tag != tag:
-            return False
-        self.pending[pass_number] = Pending(entry, tag, len(self.release_log) - 1, self.fill)
-        return True
+        history = self.updates[pass_number]
+
+        # same group replaces the newest
+        if self.same_group[pass_number] and self.outstanding(pass_number):
+            history[-1].entry = entry
+            return
+        self.same_group[pass_number] = True
+
+        # third update from a new group
+        # A packet that finds two updates of its pass held waits at the core
+        # and stops the next packet at the port, so it is refused. Tracks
+        # before it in the case count as started, while the release pointer is
+        # the one of the earliest state under which the writer can reach it.
+        released = self.release_log[self._earliest_state(self.fill)][1]
+        if self.fill > released:
+            held = self.outstanding(pass_number)
+            later = sum(1 for update in held if update.group > released)
+            reached = any(update.group <= released for update in held)
+            if later + reached >= 2:
+                groups = " and ".join(str(update.group) for update in held)
+                raise CaseError(
+                    f"pass {pass_number} packet at group {self.fill} meets updates held"
+                    f" from groups {groups} with the release pointer at {released}")
+        history.append(Update(entry, self.fill))
 
     def _step_writer(self):
         """Take the next ingress word. Returns False when the writer waits."""
@@ -255,8 +284,7 @@ class StripeSplitter:
                 return False
             self._write_pixel_word(data)
         elif kind == 1:
-            if not self._take_packet(data):
-                return False
+            self._take_packet(data)
         self.position += 1
         return True
 
@@ -267,13 +295,12 @@ class StripeSplitter:
                     f"writer stopped at group {self.fill} word {self.word_in_group}"
                     f" before need {need} (ingress word {self.position})")
 
-    def _reach(self, pending_tags):
+    def _reach(self):
         """Highest fill the writer can reach before the release pointer moves
         again, and the packets it can take on the way."""
         fill = self.fill
         word = self.word_in_group
         limit = self.release_log[-1][1] + WINDOW_GROUPS
-        tags = list(pending_tags)
         packets = []
         for kind, data in self.ingress[self.position:]:
             if kind == 0:
@@ -285,11 +312,7 @@ class StripeSplitter:
                     fill += 1
             elif kind == 1:
                 pass_number, _ = decode_packet(data, self.lanes)
-                tag = fill % POINTER_MODULUS
-                if tags[pass_number] is not None and tags[pass_number] != tag:
-                    break
-                tags[pass_number] = tag
-                packets.append((pass_number, tag, fill))
+                packets.append((pass_number, fill))
         return fill, packets
 
     # ---- release state candidates -------------------------------------------
@@ -315,37 +338,25 @@ class StripeSplitter:
     def _fills(self, state, need, fill_max):
         return need, min(fill_max, self.release_log[state][1] + WINDOW_GROUPS)
 
-    def _possible(self, pending, state):
-        return self.release_log[state][1] + WINDOW_GROUPS >= pending.fill
+    def _start_group(self, track, state):
+        """Start group of a track counted without wrapping, from the release
+        pointer of a state."""
+        pointer, unwrapped = self.release_log[state]
+        return unwrapped + (track.start_group - pointer) % POINTER_MODULUS
 
-    def _due(self, pending, state):
-        taken = min(pending.taken_at, state)
-        while not self._possible(pending, taken):
-            taken += 1
-        pointer = self.release_log[taken][0]
-        distance = (pending.tag - pointer) % POINTER_MODULUS
-        due = distance == 0 or distance > 32
-        for index in range(taken + 1, state + 1):
-            before = self.release_log[index - 1][0]
-            after = self.release_log[index][0]
-            if after == before:
-                continue
-            if (pending.tag - before) % POINTER_MODULUS <= (after - before) % POINTER_MODULUS:
-                due = True
-        return due
+    def _choice(self, track, state):
+        """Index of the newest held update that applies to a track, or None.
 
-    def pending_due(self, pass_number):
-        pending = self.pending[pass_number]
-        if pending is None:
-            return None
-        return self._due(pending, len(self.release_log) - 1)
-
-    def _applies(self, pending, start_group, state):
-        pointer = self.release_log[state][0]
-        if self._due(pending, state):
-            return True
-        return ((start_group - pointer) % POINTER_MODULUS
-                >= (pending.tag - pointer) % POINTER_MODULUS)
+        An update applies from the first track of its pass that starts in its
+        group or later, counting groups without wrapping, and to every later
+        track of that pass.
+        """
+        start = self._start_group(track, state)
+        chosen = None
+        for position, update in enumerate(self.updates[track.pass_number]):
+            if update.used_by is None and update.group <= start:
+                chosen = position
+        return chosen
 
     def _one_outcome(self, outcomes, what):
         if len(set(outcomes)) != 1:
@@ -356,8 +367,7 @@ class StripeSplitter:
 
     def _track(self, index, need, track):
         self._advance(need)
-        pending_tags = [None if p is None else p.tag for p in self.pending]
-        fill_max, reachable = self._reach(pending_tags)
+        fill_max, reachable = self._reach()
         start_states = self._states(-3, need)
 
         # release field range
@@ -374,22 +384,21 @@ class StripeSplitter:
 
         # configuration
         pass_number = track.pass_number
-        pending = self.pending[pass_number]
-        for number, tag, fill in reachable:
+        for number, group in reachable:
             if number != pass_number:
                 continue
-            probe = pending or Pending(Entry(), tag, len(self.release_log) - 1, fill)
-            if any(self._applies(probe, track.start_group, state)
-                   for state in start_states if self._possible(probe, state)):
-                raise CaseError(f"track {index} may or may not see a later packet")
-        if pending is not None:
-            apply = self._one_outcome(
-                [self._applies(pending, track.start_group, state)
-                 for state in start_states if self._possible(pending, state)],
-                f"track {index} configuration choice")
-            if apply:
-                self.current[pass_number] = pending.entry
-                self.pending[pass_number] = None
+            if any(group <= self._start_group(track, state) for state in start_states
+                   if self.release_log[state][1] + WINDOW_GROUPS >= group):
+                raise CaseError(f"track {index} may or may not see the packet at group {group}")
+        chosen = self._one_outcome(
+            [self._choice(track, state) for state in start_states],
+            f"track {index} configuration choice")
+        if chosen is not None:
+            history = self.updates[pass_number]
+            for update in history[:chosen + 1]:
+                if update.used_by is None:
+                    update.used_by = index
+            self.current[pass_number] = history[chosen].entry
         entry = self.current[pass_number]
         self.track_entries.append(entry)
 
@@ -445,6 +454,10 @@ class StripeSplitter:
         egress = []
         for index, (need, word) in enumerate(tracks):
             egress.extend(self._track(index, need, decode_track(word)))
+
+        # rest of the stream, for the packet rules
+        while self._step_writer():
+            pass
         return egress, self.trk_error
 
 

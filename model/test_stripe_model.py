@@ -171,9 +171,9 @@ class Tracks(unittest.TestCase):
         self.assertEqual(egress[0][1], 0x1111111111111111)
         self.assertEqual(model.release_log[-1], (0, 0))
 
-    def test_due_flag_after_wrap(self):
-        # pass 3 gets scale 0.5 tagged at group 2, then pass 0 slides the
-        # release pointer to 73 (9 after the wrap), past the tag twice over
+    def test_update_after_wrap(self):
+        # pass 3 gets scale 0.5 at group 2, then pass 0 slides the release
+        # pointer to 73 (9 after the wrap), past the group twice over
         ingress = [packet(0, scale=128), packet(3, scale=128)]
         ingress += flat_group(128) * 2
         ingress += [packet(3, scale=64)]
@@ -183,29 +183,149 @@ class Tracks(unittest.TestCase):
             column = 8 * group
             tracks.append((group + 1, encode_track(0, (group + 1) % 64, 1,
                                                    *origin(column % 512, 4))))
-        pass_three = encode_track(3, 8, 1, *origin((8 * 74) % 512, 4))
+        pass_three = encode_track(3, 9, 1, *origin((8 * 74) % 512, 4))
         tracks.append((75, pass_three))
 
         model = StripeSplitter()
         egress, error = model.run(ingress, tracks[:-1])
         self.assertEqual(error, 0)
-        self.assertTrue(model.pending_due(3))
-        release = model.release_log[-1][0]
-        self.assertEqual(release, 9)
-        # without the flag the tag looks 57 groups ahead of the start group 10
-        self.assertLess((10 - release) % 64, (2 - release) % 64)
+        self.assertEqual([update.group for update in model.outstanding(3)], [2])
+        self.assertEqual(model.release_log[-1], (9, 73))
+        # the 6-bit field of group 74 reads 10, which is behind group 2 when
+        # counted from the pointer at 9
+        self.assertLess((10 - 9) % 64, (2 - 9) % 64)
 
         model = StripeSplitter()
         egress, error = model.run(ingress, tracks)
+        self.assertEqual(error, 0)
         self.assertEqual(egress[0][1], 0x8888888888888888)
         self.assertEqual(egress[-1][1], 0x4444444444444444)
 
-    def test_held_packet_blocks_need(self):
-        # the second pass-0 packet waits for the first to become current,
-        # and no pass-0 track starts before group 1 is needed
-        ingress = [packet(0, scale=128)] + flat_group(1) + [packet(0, scale=64)]
-        ingress += flat_group(1)
+
+class PassTable(unittest.TestCase):
+
+    # Flat pixels of 128 give gray (scale + 8) // 16 on every lane.
+    @staticmethod
+    def word(gray):
+        return int(f"{gray:x}" * 16, 16)
+
+    @staticmethod
+    def pass_zero_steps(first, last):
+        """One-cycle pass-0 tracks that move the release pointer a group at
+        a time."""
+        return [(group + 1, encode_track(0, group % 64, 1, *origin((8 * group) % 512, 4)))
+                for group in range(first, last + 1)]
+
+    def test_second_update_does_not_stop_writer(self):
+        # The second pass-0 packet is held beside the first rather than in
+        # the ingress domain, so the track at group 1 is reached.
+        ingress = [packet(0, scale=128)] + flat_group(128) + [packet(0, scale=64)]
+        ingress += flat_group(128)
         tracks = [(2, encode_track(0, 0, 1, *origin(8, 4)))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(egress, [(True, self.word(4))])
+
+    def test_same_tag_one_lap_later(self):
+        # Packets at groups 4 and 68 carry the same 6-bit tag. The track at
+        # group 61 must keep the first (13), not take the second (8).
+        ingress = [packet(0, scale=128), packet(3, scale=40)]
+        ingress += flat_group(128) * 4 + [packet(3, scale=200)]
+        ingress += flat_group(128) * 64 + [packet(3, scale=120)]
+        ingress += flat_group(128) * 3
+        tracks = [(3, encode_track(3, 0, 1, *origin(16, 4)))]
+        tracks += self.pass_zero_steps(2, 60)
+        tracks.append((71, encode_track(3, 61, 1, *origin(8 * 61, 4))))
+        tracks.append((71, encode_track(3, 68, 1, *origin((8 * 68) % 512, 4))))
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual(egress[0][1], self.word(3))
+        self.assertEqual(egress[-2][1], self.word(13))
+        self.assertEqual(egress[-1][1], self.word(8))
+
+    def test_idle_pass_updated_twice(self):
+        # Pass 3 gets two updates and no track, which neither stops the
+        # writer nor delays the pass-0 update at group 8.
+        ingress = [packet(0, scale=128), packet(3, scale=40)] + flat_group(128) * 4
+        ingress += [packet(3, scale=200)] + flat_group(128) * 4
+        ingress += [packet(0, scale=200)] + flat_group(128) * 6
+        tracks = [(4, encode_track(0, 0, 2, *origin(8, 4))),
+                  (10, encode_track(0, 4, 4, *origin(64, 4)))]
+        model = StripeSplitter()
+        egress, error = model.run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual([data for _, data in egress],
+                         [self.word(8)] * 2 + [self.word(13)] * 4)
+        self.assertEqual([update.group for update in model.outstanding(3)], [0, 4])
+
+    def test_waiting_update_taken_directly(self):
+        # Updates at groups 2 and 4 are both held. A track at group 5 takes
+        # the later one, and a following track at group 2 keeps it.
+        ingress = flat_group(128) * 2 + [packet(0, scale=40)]
+        ingress += flat_group(128) * 2 + [packet(0, scale=200)] + flat_group(128) * 4
+        tracks = [(6, encode_track(0, 2, 1, *origin(40, 4))),
+                  (6, encode_track(0, 2, 1, *origin(16, 4)))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual([data for _, data in egress], [self.word(13)] * 2)
+
+    def test_same_group_replaces_waiting(self):
+        # A packet of another pass between the two pass-0 packets at group 4
+        # leaves them in one group, so the second replaces the first.
+        ingress = [packet(0, scale=128), packet(1, scale=128)] + flat_group(128) * 2
+        ingress += [packet(0, scale=40)] + flat_group(128) * 2
+        ingress += [packet(0, scale=200), packet(1, scale=64), packet(0, scale=96)]
+        ingress += flat_group(128) * 2
+        tracks = [(3, encode_track(0, 2, 1, *origin(16, 4))),
+                  (5, encode_track(0, 4, 1, *origin(32, 4))),
+                  (5, encode_track(1, 4, 1, *origin(32, 4)))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual([data for _, data in egress],
+                         [self.word(3), self.word(6), self.word(4)])
+
+    def test_third_update_is_refused(self):
+        # Pass 0 holds updates from groups 0 and 2 when one from group 4
+        # comes, with no track and no release move in between.
+        ingress = [packet(0, scale=128)] + flat_group(128) * 2 + [packet(0, scale=40)]
+        ingress += flat_group(128) * 2 + [packet(0, scale=200)] + flat_group(128) * 2
+        tracks = [(6, encode_track(0, 5, 1, *origin(40, 4)))]
+        with self.assertRaises(CaseError):
+            StripeSplitter().run(ingress, tracks)
+
+    def test_third_update_after_track(self):
+        # The same stream with a pass-0 track at group 1 before the third
+        # packet takes the first update, so the third is the second held.
+        ingress = [packet(0, scale=128)] + flat_group(128) * 2 + [packet(0, scale=40)]
+        ingress += flat_group(128) * 2 + [packet(0, scale=200)] + flat_group(128) * 2
+        tracks = [(2, encode_track(0, 1, 1, *origin(8, 4))),
+                  (6, encode_track(0, 5, 1, *origin(40, 4)))]
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual([data for _, data in egress], [self.word(8), self.word(13)])
+
+    def test_third_update_after_window(self):
+        # Pass 3 holds updates from groups 0 and 1. Its third comes at group
+        # 34, which the writer reaches only once the release pointer is at 2.
+        ingress = [packet(0, scale=128), packet(3, scale=128)] + flat_group(128)
+        ingress += [packet(3, scale=40)] + flat_group(128) * 33
+        ingress += [packet(3, scale=200)] + flat_group(128) * 2
+        tracks = self.pass_zero_steps(0, 33)
+        tracks.append((35, encode_track(3, 33, 1, *origin(8 * 33, 4))))
+        tracks.append((36, encode_track(3, 34, 1, *origin(8 * 34, 4))))
+        egress, error = StripeSplitter().run(ingress, tracks)
+        self.assertEqual(error, 0)
+        self.assertEqual(egress[-2][1], self.word(3))
+        self.assertEqual(egress[-1][1], self.word(13))
+
+        # at group 32 the release pointer may still be at 0
+        early = ingress[:2 + 16 + 1 + 16 * 31] + [packet(3, scale=200)] + flat_group(128) * 4
+        with self.assertRaises(CaseError):
+            StripeSplitter().run(early, tracks)
+
+    def test_track_at_tag_before_group(self):
+        # A pass-0 track at group 2 offered before group 2 is complete may
+        # start before or after the packet at group 2 arrives.
+        ingress = [packet(0, scale=128)] + flat_group(128) * 2 + [packet(0, scale=40)]
+        ingress += flat_group(128) * 2
+        tracks = [(2, encode_track(0, 0, 1, *origin(16, 4)))]
         with self.assertRaises(CaseError):
             StripeSplitter().run(ingress, tracks)
 
