@@ -21,8 +21,8 @@ Finding Failing case                                 Severity Fix               
 O1      A pass-2 packet meant for group 10 arrives   serious  The packet is tagged with the fill count and config_update
         while pass-2 tracks over groups 3 to 6 are            held as the pass's pending entry until the
         still to run, and those tracks take its new           first track of the pass that starts at or
-        dose and offset.                                      past the tag. Same tag replaces, a later tag
-                                                              waits.
+        dose and offset.                                      past the tag (C1 to C3 give the entries that
+                                                              are kept now).
 O2      With 12 lanes a 5-cycle track leaves 12      serious  Every track starts on an egress word         latency asserted on every track
         samples in the packer, so the next track's            boundary and a partial last word is padded   of every bench run (12 lanes)
         first word holds them and the latency reads           with zero gray levels. The latency is stated
@@ -57,10 +57,10 @@ B1      The read path (about 45,700 cells) in the    serious  The bank block mov
 B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   run F4: no overflow, 35.3% of the M6
         about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   track length over the bank block
         M6 tracks.                                            routed around the bank block.                (``bank_tracks.tcl``)
-R1      A second pass-3 packet is held before the    serious  Stream rule 2: a packet for a pass whose     config_update
-        last group that the pending entry's first             pending entry waits is sent only after every
-        track needs, so the track is never offered            group needed by the track that will first
-        and the stream stops.                                 use that entry.
+R1      A second pass-3 packet is held before the    serious  A later packet of a pass is kept at the     config_update
+        last group that the pending entry's first             core as its waiting entry, so it never
+        track needs, so the track is never offered            stops the stream (C2).
+        and the stream stops.
 R2      The window is full with release 0 and fill   serious  The release field is the first group needed  release_range, window_full_empty
         32, the next track needs group 32, and                after the track, and the release pointer
         groups can be released only by that                   takes it only after the track's last bank
@@ -75,9 +75,10 @@ R4      After a core reset alone the decompressor    serious  A registered ``pix
         keeps sending from its old position and               while the ingress domain is in reset or sees the first word after it)
         cannot tell where the new window starts.              the handshake open, and the stream restarts
                                                               at group 0, word 0.
-R5      After an ingress reset alone a pending       serious  A window restart clears the pending entries  test=reset_ingress (restart_phase
-        entry tagged 20 in the old stream applies             and the staged packet, and pending updates   replayed after the reset)
-        to a track of the new stream at group 20.             are sent again.
+R5      After an ingress reset alone a pending       serious  A window restart clears the entries that    test=reset_ingress (restart_phase
+        entry tagged 20 in the old stream applies             are not yet current and the staged packet,   replayed after the reset)
+        to a track of the new stream at group 20.             and the packets of stream rule 3 are sent
+                                                              again.
 ======= ============================================ ======== ============================================ ======================================
 
 2 Findings on the 16-lane derivative
@@ -125,4 +126,44 @@ D8      The flow's hold repair read the track word   serious  The flow reads its
         command read -9.2 ps (run LX3): the flow              does, and each hold repair picks the
         picked the port budgets' reference pin                reference pin again on its own parasitics.
         before any parasitics were read.
+======= ============================================ ======== ============================================ ======================================
+
+3 Findings on release 1.5
+=========================
+
+These findings concern release 1.5: sequences that the stream and track
+rules allow but that stopped the block or gave a track the wrong entry, and
+reset and set-up statements that the block did not meet. Every finding
+changed the RTL, the flow or a check. The table gives each finding with the test that
+failed on release 1.5 and passes now.
+
+======= ============================================ ======== ============================================ ======================================
+Finding Failing case                                 Severity Fix                                          Covered by
+======= ============================================ ======== ============================================ ======================================
+C1      A pass-3 packet tagged 68 arrives while the  serious  The ingress domain marks a packet of the     due_flag
+        pass's due entry is tagged 4. The equal               same group as the previous one of its pass,
+        6-bit tags make the new packet replace the            and only such a packet replaces an entry.
+        due entry, so a track at group 61 runs
+        with it.
+C2      A second pass-3 packet with no pass-3 track  serious  Each pass keeps a waiting entry after the    config_update
+        to follow holds the crossing register, and            pending one, so a packet is taken at once,
+        the pass-0 packet and every pixel word                and the waiting entry replaces the pending
+        behind it wait until a reset.                         one when the release pointer reaches its
+                                                              tag.
+C3      A waiting pass-0 packet holds a pass-2       serious  As C2. A track that starts at or past the    config_update
+        packet and groups 5 to 8 in the port, while           waiting entry's tag takes it directly.
+        the sequencer offers a pass-1 track that
+        needs group 5 first.
+C4      ``trk_ready`` and ``pix_ready`` were high    serious  Each ready output is gated by its domain's   test=reset_core, test=reset_ingress
+        from the second to the third edge after the           synchronized reset, so it is low from the    (ready low from the second edge)
+        reset pin fell, and a word taken at the               second edge on.
+        third was lost in the reset.
+C5      ``egr_data`` kept the word loaded at the     minor    The egress data register loads zero while    every bench run (``egr_data`` zero
+        edge where the core reset took effect while           the reset is active.                         while ``egr_valid`` is low)
+        ``egr_valid`` was low.
+C6      The set-up named ``ICGx2`` as the clock      minor    The set-up names ``ICGx1`` of RVT, which     synthesis, which stops unless every
+        gate, while the RTL instantiates ``ICGx1``            the RTL instantiates, and the binding step   clock gate is the set-up's cell
+        and the binding step never ran.                       is gone.
+C7      The placement check passed utilization       minor    The check holds utilization within one       ``make check_floorplan``
+        from 46% to 58% against a 52% target.                 point of 52% (specification, section 7.1).
 ======= ============================================ ======== ============================================ ======================================

@@ -167,7 +167,9 @@ view.
 
 The two clocks are asynchronous, and every crossing inside the block goes
 through a two-flop synchronizer ("Stripe splitter: specification",
-section 5). The chip needs no relation between their phases. Setup
+section 5). The chip needs no relation between their phases. Either clock
+may pause while the other runs, and the block waits for it (its reset needs it
+running, section 9). Setup
 uncertainty is 30 ps on ``core_clk`` and 35 ps on ``in_clk``, and hold
 uncertainty is 10 ps on both.
 
@@ -402,12 +404,14 @@ this leaves the tester a wide window. All scan ports are on the south edge.
 
 Each clock domain has an active-low reset pin. The pin is synchronized in its
 own domain and used as a synchronous reset, so the domain's clock must run
-while its reset is low. The logic of a domain is in reset from the second
-rising edge after its pin falls until the second rising edge after it rises.
-A reset of either domain restarts the window through a request and acknowledge
-handshake, which is held until the other domain has answered, however short
-the pin reset was. No port accepts a transfer while its domain is in reset or
-the handshake is open.
+while its reset is low. A pin reset is seen when the pin is low at a rising
+edge of its clock; a shorter pulse may be missed. The domain is in reset from
+the second rising edge after its pin is first seen low until the second
+rising edge after it rises. Its ready output is low from that second edge on,
+and its other outputs take their reset values one edge later. A reset of
+either domain restarts the window through a request and acknowledge
+handshake, which is held until the other domain has answered. No port accepts
+a transfer while its domain is in reset or the handshake is open.
 
 The binding outcome of each reset is given in "Stripe splitter: interface
 definition", section 6. What the neighbours see is listed below.
@@ -416,9 +420,9 @@ definition", section 6. What the neighbours see is listed below.
 Event             During the reset and handshake                 Afterwards
 ================= ============================================== ==============================================
 ``in_rst_n``      ``pix_ready`` and ``trk_ready`` low,           the decompressor sends again from group 0,
-alone             ``pix_restart`` high. Tracks already in        word 0, with every pending configuration
-                  the pipeline run to their end with zero        update. Current pass entries and
-                  samples and no error.                          ``trk_error`` are kept.
+alone             ``pix_restart`` high. Tracks already in        word 0, with the packets of stream rule 3.
+                  the pipeline run to their end with zero        Current pass entries and ``trk_error`` are
+                  samples and no error.                          kept.
 ``core_rst_n``    ``trk_ready``, ``pix_ready`` and ``egr_valid`` the decompressor sends again from group 0,
 alone             low, ``pix_restart`` high. The pass table,     word 0. Every pass entry is zero, so each
                   the release pointer and ``trk_error`` are      pass needs its configuration packet again.
@@ -426,8 +430,9 @@ alone             low, ``pix_restart`` high. The pass table,     word 0. Every p
 ================= ============================================== ==============================================
 
 Every word accepted up to and including the edge at which ``pix_restart``
-rises is discarded. Both ports become ready together once the handshake has
-closed.
+rises is discarded. ``pix_ready`` rises once the handshake has closed.
+``trk_ready`` rises after that and after the tracks in flight have ended, L +
+3 core cycles after the edge that took the last of them (L cycles long).
 
 10 Stream and track rules
 =========================
@@ -443,12 +448,17 @@ Decompressor   Column groups are sent in order from group 0 after a restart, eac
                whole as words 0 to 15.
 Decompressor   A configuration packet is sent before the first word of the group
                at its tag, never inside a group.
-Decompressor   A packet for a pass that already has a pending entry with another
-               tag is sent only after every group that the first track using
-               that entry needs, because the block holds such a packet with
-               ``pix_ready`` low until that entry has become current.
+Decompressor   A pass holds at most two packets from different groups that are
+               not yet current. A third is sent only once a track of the pass
+               has made one of them current or the release pointer has reached
+               the later one's tag, for example at least 33 groups after it.
+               Sent earlier, it waits at the core, and the next packet of any
+               pass waits in the port with ``pix_ready`` low.
 Decompressor   After ``pix_restart`` has been high, the stream starts again at
-               group 0, word 0, and pending configuration updates are sent again.
+               group 0, word 0. Every packet whose pass had taken no track at or
+               past its tag before the restart is sent again, before the group
+               at which it applies. A packet whose entry is already current may
+               be sent again without effect.
 Sequencer      A release field is at or below the start group and the first
                needed group of each later track.
 Sequencer      With ``trk_valid`` held high, tracks of two or more cycles follow

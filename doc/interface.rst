@@ -44,11 +44,14 @@ Port            Dir Width Clock        Edge  Use
 =============== === ===== ============ ===== ============================================
 
 A transfer takes place on a rising clock edge at which both valid and ready are
-high. ``pix_ready`` and ``trk_ready`` are registered and never depend on the
-word offered in the same cycle. There is no back-pressure on egress.
-``pix_ready`` is low while the window is full, while a configuration packet is
-held (section 3.4), and for a few cycles after a configuration packet while it
-crosses to the core. ``egr_data`` is zero while ``egr_valid`` is low.
+high. ``pix_ready`` and ``trk_ready`` come from registers gated by their
+domain's synchronized reset (section 6), and never depend on the word offered
+in the same cycle. There is no back-pressure on egress.
+``pix_ready`` falls at most two words after the writer has to stop, because the
+window is full or a configuration packet must wait (section 3.4), and the
+words taken meanwhile are kept. A packet that follows another waits at most
+five ``in_clk`` cycles while the first crosses to the core, at the nominal
+clocks. ``egr_data`` is zero while ``egr_valid`` is low.
 
 In the RTL the scan outputs are tied low and ``scan_en`` and ``scan_in`` are
 unused. Scan chains are stitched after placement.
@@ -109,7 +112,9 @@ pointer.
 =========== ==================== =================================
 0           pixel word           written to the window
 1           configuration packet staged for the core (section 3.3)
-2, 3        reserved             accepted and dropped
+2, 3        reserved             accepted and dropped anywhere in the stream, also
+                                 between the words of a group, and not counted as
+                                 words of a group
 =========== ==================== =================================
 
 3.2 Pixel words
@@ -156,8 +161,9 @@ cycle always holds every tap (section 5.2). With ``N = LANES - 1``:
 
 A packet is tagged with the ingress fill pointer at the moment it is taken,
 which is the number of the group that the next pixel word belongs to. The tag
-marks the packet's place in the stream, and the packet applies to tracks that
-start in that group or later (section 5.3).
+marks the packet's place in the stream, and the packet applies from the first
+track of its pass that starts in that group or later, and to every later track
+of that pass (section 5.3).
 
 3.4 Stream rules
 ----------------
@@ -166,14 +172,16 @@ The decompressor must keep to these rules. The block does not check them.
 
 1. Groups are sent in order, starting at group 0 after a window restart, and
    each group is sent whole, as words 0 to 15.
-2. A configuration packet for a pass that already has a pending entry with a
-   different tag may be sent only after every pixel group needed by the first
-   track that will use that pending entry. Until the pending entry has become
-   current, such a packet is held in the ingress domain and ``pix_ready``
-   stays low, so a packet sent earlier stops the pixels that the track waits
-   for. A packet with the same tag as the pending entry replaces it at once.
+2. A pass holds at most two packets from different groups that are not yet
+   current (section 5.3). A third may be sent only once a track of the pass
+   has made one of them current or the release pointer has reached the tag of
+   the later one, which holds when it is sent at least 33 groups after that
+   one. A packet sent earlier waits at the core, and the next packet of any
+   pass waits in the ingress port with ``pix_ready`` low.
 3. After ``pix_restart`` has been high, the stream starts again at group 0,
-   word 0, and configuration updates that were still pending are sent again.
+   word 0. Every packet whose pass had taken no track at or past its tag before
+   the restart is sent again, before the group at which it applies. A packet
+   whose entry is already current may be sent again without effect.
 4. A configuration packet reaches the core within the group at its tag, so it
    must be sent before the first word of that group, never inside a group.
 
@@ -194,13 +202,15 @@ Bits           Field     Meaning
 ============== ========= ===============================================
 
 The start group of a track is ``origin_x[17:12]``. It is used only to decide
-when a pending configuration applies. The sequencer must keep every release
+which configuration entry the track uses. The sequencer must keep every release
 field at or below the start group and the first needed group of each later
 track, because a start group behind the release pointer compares as far ahead
 of it.
 
 With ``trk_valid`` held high, a track of two or more cycles is followed by the
 next with no idle cycle. A track of one cycle is followed by one idle cycle.
+``trk_ready`` is high while no track runs, and low for max(L, 2) - 1 cycles
+after a track of L cycles is taken, apart from resets and restarts.
 
 5 Track processing
 ==================
@@ -242,33 +252,52 @@ column. A failing cycle reads no bank, all its samples are 0, and it sets
 5.3 Pass table and configuration
 --------------------------------
 
-The core holds, for each pass, a current entry and at most one pending entry
-with its tag and a due flag. A packet from the ingress stream is taken by the
-core as the pending entry of its pass when that pass has no pending entry, or
-has one with the same tag, which it then replaces. Otherwise the packet waits
-in the ingress domain (section 3.4, rule 2).
+The core holds, for each pass, a current entry and up to two entries that are
+not yet current, the pending entry with its tag and a due flag, and after it
+the waiting entry with its tag. They come from packets of two different
+groups, in stream order. Every packet is taken by the core at once, apart
+from a third one that stream rule 2 does not allow (section 3.4).
+
+* A packet of the same group as the previous packet of its pass replaces the
+  newer of the two entries, or becomes the pending entry if the pass has
+  neither. The ingress domain marks such a packet when no pixel word was taken
+  since that previous packet, because a 6-bit tag cannot tell a group from the
+  one 64 groups later.
+* A packet whose tag the release pointer has reached becomes the pending entry
+  with its due flag set, and the pass's other entries that are not yet current
+  are dropped, because no later track of the pass can start before its tag.
+* Any other packet becomes the pending entry if the pass has none, and the
+  waiting entry otherwise.
 
 The due flag records that the release pointer has reached the tag, after which
-the 6-bit tag can no longer be compared with group numbers.
+the 6-bit tag can no longer be compared with group numbers. The pointer can
+pass a tag while its packet crosses to the core, so it counts as having
+reached tag ``t`` at the take if ``(t - release) mod 64`` is 0 or greater
+than 32. When the pointer moves from ``a`` to ``b``, it reaches ``t`` if
+``(t - a) mod 64 <= (b - a) mod 64``. A replacement keeps a due flag that is
+already set. When the pointer reaches the
+waiting entry's tag, the waiting entry replaces the pending entry, with its
+due flag set.
 
-* When the entry is taken, the flag is set if ``(tag - release) mod 64`` is 0
-  or greater than 32. A replacement keeps a flag that is already set. Because
-  the crossing takes a few cycles, the release pointer can have passed the tag
-  by then.
-* When the release pointer moves from ``a`` to ``b``, the flag is set if
-  ``(tag - a) mod 64 <= (b - a) mod 64``.
+At the start of a track of pass ``p`` with start group ``s``, ``release`` being
+the release pointer (not the target) one cycle after ``trk_word`` is taken:
 
-At the start of a track of pass ``p``, the pending entry becomes current if its
-due flag is set or if ``(s - release) mod 64 >= (tag - release) mod 64``, where
-``s`` is the track's start group and ``release`` the release pointer (not the
-target) when the track's entry is read, one cycle after ``trk_word`` is taken.
-The track then uses the new current entry.
-Every parameter of a track is sampled when it starts, so an update never changes
-a running track.
+* the waiting entry becomes current if ``(s - release) mod 64`` is at least
+  its ``(tag - release) mod 64``, and both entries are dropped;
+* else the pending entry becomes current if its due flag is set or
+  ``(s - release) mod 64`` is at least its ``(tag - release) mod 64``, and the
+  waiting entry becomes the pending entry with its due flag clear.
+
+The track then uses the current entry. So a packet applies from the first
+track of its pass that starts in its group or later, and to every later track
+of that pass. A track that starts at or past a packet's tag before the group at
+that tag is complete may use either entry. Every parameter of a track is
+sampled when it starts, so an update never changes a running track.
 
 A core reset sets every current entry to zero (steps, offsets and scale 0) and
-clears the pending entries. A window restart clears the pending entries and the
-packet staged for the core, and keeps the current entries.
+clears the other entries. A window restart clears the entries that are not
+yet current and the packet staged for the core, and keeps the current
+entries.
 
 5.4 Release and errors
 ----------------------
@@ -342,34 +371,45 @@ Words per 4,096-beam row      258 (two tracks of 171 cycles) 256 (one track of 2
 6 Resets and window restart
 ===========================
 
-Each reset pin is synchronized in its own domain and used as a synchronous
-reset. The logic of a domain is in reset from the second rising edge after its
-pin falls until the second rising edge after it rises. While a domain is in
-reset its port is not ready: ``pix_ready`` or ``trk_ready`` is low.
+Each reset pin is synchronized in its own domain by two flip-flops and used as
+a synchronous reset. A pin reset is seen when the pin is low at a rising edge
+of its clock; a shorter pulse may be missed. With the pin low first at edge
+E1, the domain is in reset from the second rising edge (E2) until the second
+rising edge after the pin rises. Its port is not ready from E2 on, since
+``pix_ready`` or ``trk_ready`` is gated by the synchronized reset. The
+registers take their reset values at the edge after E2, so ``pix_restart``,
+``trk_fill``, ``trk_error``, ``egr_valid``, ``egr_start`` and ``egr_data``
+show them from E3 on.
 
 A reset of either domain restarts the window through a request and acknowledge
 handshake. The domain in reset raises a request, which it holds until the
-other domain has acknowledged it, however short the pin reset was. While the
-handshake is open, both domains
+other domain has acknowledged it. A reset while a handshake is open may
+restart the window again after that handshake closes, and a transfer taken in
+between is treated as one taken before the second reset. While the handshake
+is open, both domains
 
 * hold their port not ready,
 * hold their copy of the other domain's pointer at zero and ignore its
   synchronizer,
-* clear the configuration toggles, the staged packet and the pending entries.
+* clear the configuration toggles, the staged packet and the entries that are
+  not yet current.
 
 ``pix_restart`` is high while the ingress domain is in reset or sees the
 handshake open. Every word accepted up to and including the edge at which it
 rises is discarded, whether or not it was written. Both pointers and the
-release target restart at zero, and both ports become ready once the handshake
-has closed. The decompressor then starts again at group 0, word 0.
+release target restart at zero. ``pix_ready`` rises once the handshake has
+closed. Tracks in flight run to their end, and ``trk_ready`` rises after the
+handshake has closed and L + 3 core cycles after the edge that took the last
+of them, L being its length in cycles. The decompressor then starts again at
+group 0, word 0.
 
 ================ ============================================= ==================================================
 Event            Ingress domain                                Core domain
 ================ ============================================= ==================================================
 ``in_rst_n``     The writer, decoder and port are cleared,     Tracks in flight run to their end with zero
-alone            ``pix_restart`` is high and fill is 0.        samples and no error. Pending entries are
-                                                               cleared, and current entries and ``trk_error``
-                                                               are kept.
+alone            ``pix_restart`` is high and fill is 0.        samples and no error. Entries that are not
+                                                               yet current are cleared, and current entries
+                                                               and ``trk_error`` are kept.
 ``core_rst_n``   The port stops, the staged packet is          The pipeline, pass table, release and
 alone            dropped, fill is 0 and ``pix_restart`` is     ``trk_error`` are cleared, and ``egr_valid`` is
                  high.                                         low.
@@ -388,8 +428,9 @@ SRAM read and write of one word            Cannot occur. The writer writes only 
                                            cycle reads only filled groups. A failing cycle reads nothing.
 Configuration update and a track of the    The track samples its entry at its start. The update applies from
 same pass                                  the first track that starts at or past its tag (section 5.3).
-Two packets for one pass                   Same tag: the second replaces the pending entry. Later tag: the
-                                           second waits in the ingress domain until the first is current.
+Two packets for one pass                   Same group: the second replaces the first. Later group: the second
+                                           is kept as the waiting entry, and a third waits at the core until
+                                           one of them is current or the pointer reaches the later tag.
 Release against write                      The writer sees the release pointer through a synchronizer, so it
                                            may stop longer than needed, never shorter.
 Release against a running track            The pointer moves only after the track's last bank read.

@@ -24,11 +24,16 @@ Run                                              Purpose
 ================================================ ==================================================
 ``test=workload``                                back-to-back tracks over four interleaved passes,
                                                  the throughput figures and the activity for power
-``test=reset_core``                              core reset alone in mid-traffic, with a transfer
-                                                 in the first cycle after it ends
+``test=reset_core``                              core reset alone in mid-traffic, with the ready
+                                                 outputs low from the second edge after the pin
+                                                 falls and a transfer in the first cycle after it
+                                                 ends
 ``test=reset_ingress``                           ingress reset alone in mid-traffic, likewise
 ``test=config_update``                           configuration updates during tracks of the same
-                                                 pass, and the stream-rule limit
+                                                 pass, an idle pass updated twice, a waiting
+                                                 packet while another pass's track runs first,
+                                                 and waiting entries taken, replaced, promoted
+                                                 and dropped
 ``test=window_full_empty``                       window full with the writer stalled, and empty
 ``test=limits``                                  step and angle limits and their clamping
 ``test=gray_saturation``                         gray levels that round to 16 or more
@@ -36,7 +41,9 @@ Run                                              Purpose
                                                  refused field on a full window
 ``test=window_lap``                              reads past the fill point or outside rows 0 to 31
 ``test=collision``                               reads of the group that is being written
-``test=due_flag``                                pending entries across the release wrap
+``test=due_flag``                                pending entries across the release wrap, and a
+                                                 packet with the same 6-bit tag as a due entry
+                                                 one lap of 64 groups later
 ``test=reset_ingress +case=workload``            ingress reset of two cycles at another clock phase
 ================================================ ==================================================
 
@@ -204,6 +211,30 @@ The control draw's survivor is mutant 101, ``in_restart_open`` stuck at 0 in
 the condition of the ``fill_gray`` load, which is the change of mutant 103
 at 12 lanes (section 2.2). The window unit and the writer do not depend on
 the lane count, so the proof of section 2.2 holds for the derivative too.
+
+2.4 Pass table with waiting entries
+-----------------------------------
+
+The waiting entries of release 1.6 are reached by new parts of the
+``config_update`` and ``due_flag`` cases (tests/cases). Runs V6 (12 lanes)
+and V7 (16 lanes) are ``signoff run --only lock,design,bench,coverage,mutants``
+on the RTL of commit de8e90d with the cases of commit 01196c1. Their results
+are listed below.
+
+============================ ====================== ====================== ===========
+Item                         V6 (12 lanes)          V7 (16 lanes)          Bar
+============================ ====================== ====================== ===========
+Bench runs                   12 of 12 passed        12 of 12 passed        all
+Line coverage                100% (522 of 522)      100% (478 of 478)      90%
+Branch coverage              100% (182 of 182)      100% (174 of 174)      90%
+Mutants caught, all logic    30 of 30               30 of 30               26 of 30
+Mutants caught, control      19 of 20               19 of 20               14 of 20
+============================ ====================== ====================== ===========
+
+The survivor at both levels is the ``fill_gray`` change of section 2.2,
+numbered 108 at 12 lanes and 106 at 16 in this draw. A first draw on the same
+RTL, before the case part that runs every waiting-entry path for each pass,
+left five more survivors in ``track_control``, which that part catches.
 
 3 Four-state reset simulation
 =============================
