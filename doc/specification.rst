@@ -385,8 +385,9 @@ The floorplan uses this core from run G2 on. Utilization of the final
 database, with cells, taps and banks over the core, must be within one point
 of 52%. One point is about 200 um2 of cells on this core, which holds the
 usual change between runs, while a larger change means that the outline no
-longer fits the design. The clock trees, hold repair and ECO add about one
-point after placement, so the placed design must be from 50% to 53%.
+longer fits the design. The clock trees, hold repair and ECO add about two
+points after placement (2.1 points in runs F18 and LF4), so the placed
+design must be from 49% to 51%.
 
 7.2 Bank block
 --------------

@@ -38,11 +38,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 set target $::floorplan(utilization)
 
-# The trees, hold repair and ECO add about a point after placement, so a
-# placed design may sit one point lower than the final one.
+# The trees, hold repair and ECO add about two points after placement, so
+# a placed design is held two points below the final band.
 set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
-set low   [expr {$final ? $target - 1 : $target - 2}]
-set high  [expr {$target + 1}]
+set low   [expr {$final ? $target - 1 : $target - 3}]
+set high  [expr {$final ? $target + 1 : $target - 1}]
 result [expr {$utilization >= $low && $utilization <= $high}] \
     [format "utilization %.1f %% (cells, taps and banks over the core), %s %d %% to %d %%" \
          $utilization [expr {$final ? "final" : "placed"}] $low $high]
