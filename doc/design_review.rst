@@ -57,7 +57,7 @@ B1      The read path (about 45,700 cells) in the    serious  The bank block mov
 B2      Only M6 runs east-west over the banks, and   minor    M6 is budgeted as the only crossing layer,   run F4: no overflow, 35.3% of the M6
         about 580 nets cross column D on its 1,050            and part of the west channel's read bus is   track length over the bank block
         M6 tracks.                                            routed around the bank block.                (``bank_tracks.tcl``)
-R1      A second pass-3 packet is held before the    serious  A later packet of a pass is kept at the     config_update
+R1      A second pass-3 packet is held before the    serious  A later packet of a pass is kept at the      config_update
         last group that the pending entry's first             core as its waiting entry, so it never
         track needs, so the track is never offered            stops the stream (C2).
         and the stream stops.
@@ -75,7 +75,7 @@ R4      After a core reset alone the decompressor    serious  A registered ``pix
         keeps sending from its old position and               while the ingress domain is in reset or sees the first word after it)
         cannot tell where the new window starts.              the handshake open, and the stream restarts
                                                               at group 0, word 0.
-R5      After an ingress reset alone a pending       serious  A window restart clears the entries that    test=reset_ingress (restart_phase
+R5      After an ingress reset alone a pending       serious  A window restart clears the entries that     test=reset_ingress (restart_phase
         entry tagged 20 in the old stream applies             are not yet current and the staged packet,   replayed after the reset)
         to a track of the new stream at group 20.             and the packets of stream rule 3 are sent
                                                               again.

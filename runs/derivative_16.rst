@@ -126,16 +126,16 @@ registers at the east edge (x = 181 um) to the ``dose`` registers of lanes
 13 and 14 (x = 16 and 29 um, north of the bank block). The density by region
 is listed below.
 
-========== ================== ========= ========= =========
-Region     Size               Cells     Rows      Density
-========== ================== ========= ========= =========
+========== ================== ========= ========== =========
+Region     Size               Cells     Rows       Density
+========== ================== ========= ========== =========
 core       187.9 by 125.3 um  9,125 um2 20,770 um2 43.9%
-west       10.8 by 67.2 um    326 um2   653 um2   49.9%
-north      74.5 by 30.0 um    935 um2   2,192 um2 42.6%
-south      74.5 by 28.1 um    910 um2   2,050 um2 44.4%
-channels   63.7 by 67.2 um    838 um2   1,742 um2 48.1%
+west       10.8 by 67.2 um    326 um2   653 um2    49.9%
+north      74.5 by 30.0 um    935 um2   2,192 um2  42.6%
+south      74.5 by 28.1 um    910 um2   2,050 um2  44.4%
+channels   63.7 by 67.2 um    838 um2   1,742 um2  48.1%
 east       113.4 by 125.3 um  6,117 um2 14,132 um2 43.3%
-========== ================== ========= ========= =========
+========== ================== ========= ========== =========
 
 The east part holds 67% of the placed cell area at 43.3% density, against
 42.9% in the 12-lane block, so the extra area went where the read path

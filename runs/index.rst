@@ -7,8 +7,8 @@ Run records
 ===========
 
 Each run that decided something has a record in this folder, apart from
-runs V1 and V2 of the bench, coverage and mutants, which are recorded in
-"Stripe splitter: verification", section 2. The table lists every run with
+runs V1, V2, V6 and V7 of the bench, coverage and mutants, which are
+recorded in "Stripe splitter: verification", section 2. The table lists every run with
 the stage it reached and its main figures, and n/a where the run took no such
 figure. Run G2 was stopped in detailed route, runs C2 and F5b in global
 route, T3 in global route and F7e in the ECO stage's detailed route, so their
@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8, X10 to X12, X15 and X16), router markers apart.
+runs X3, X5 to X8, X10 to X12 and X15 to X19), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -126,4 +126,13 @@ F17 Release 1.5           533da93     final     +43.1    +400.9 0.0    +5.2     
 X17 Release 1.5           533da93     sign-off  +43.1    n/a    0.0    +5.2     0    0      7,826 61,308
 LF3 Release 1.5           533da93     final     +52.4    +430.4 0.0    +3.0     0    n/a    9,459 74,803
 LX4 Release 1.5           533da93     sign-off  +52.4    n/a    0.0    +3.0     0    0      9,459 74,803
+Q17 Release 1.6           uncommitted groute    +15.3    +414.3 0.0    n/a      0    n/a    n/a   n/a
+L9  Release 1.6           uncommitted groute    +34.9    +363.0 0.0    n/a      0    n/a    n/a   n/a
+V6  Verification          de8e90d     RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+V7  Verification          de8e90d     RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+F18 Release 1.6           a35794b     final     +23.3    +420.2 0.0    +5.1     0    n/a    8,129 63,184
+X18 Release 1.6           a35794b     sign-off  +23.3    n/a    0.0    +5.1     0    0      8,129 63,184
+X19 Release 1.6           f483d58     sign-off  +23.3    n/a    0.0    +5.1     0    0      8,129 63,184
+LF4 Release 1.6           a35794b     final     +40.3    +373.3 0.0    +5.4     0    n/a    9,755 76,578
+LX5 Release 1.6           a35794b     sign-off  +40.3    n/a    0.0    +5.4     0    0      9,755 76,578
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

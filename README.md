@@ -13,88 +13,99 @@ gray levels to the blanking-plate serializer. It is hardened flat in ASAP7 by
 the project's own Yosys and OpenROAD flow, with full scan in 16 chains and
 two clock trees.
 
-The picture shows the derivative's final database of run LF3 (release 1.5,
-commit 533da93), drawn by `make picture LEVEL=stripe_splitter_16`: banks in
+The picture shows the derivative's final database of run LF4 (release 1.6,
+commit a35794b), drawn by `make picture LEVEL=stripe_splitter_16`: banks in
 black, RVT cells in blue, LVT in orange, SLVT in red, clock cells in green
-and hold delay cells in violet. The 12-lane block's picture of run F17 is
+and hold delay cells in violet. The 12-lane block's picture of run F18 is
 `doc/layout.png`.
 
-![Layout of run LF3](doc/layout_16.png)
+![Layout of run LF4](doc/layout_16.png)
 
 ## Status
 
-Release 1.5 is commit 533da93. One `make signoff` of both levels from a
-clean checkout of that commit into an empty `build/`, beside the locked
-limits and the locked bench, built the two levels side by side (flow runs
-F17 and LF3, sign-off runs X17 and LX4). The record is "Runs L6 to LX4:
-release 1.5" in `runs/`.
+Release 1.6 is commit a35794b. One `make signoff` of both levels in a clean
+clone of that commit, into an empty `build/` and beside the locked limits
+and the locked bench, built the two levels side by side (flow runs F18 and
+LF4, sign-off runs X18 and LX5); the flow had been started to global route
+from commit de8e90d, whose flow inputs are the same. The record is "Runs Q17
+to LX5: release 1.6" in `runs/`.
 
-- `stripe_splitter_16`, the 16-lane derivative, on its fixed outline (die
-  190.08 by 127.44 um, 24,224 um2, goal at most 24,300 um2): **SIGNOFF
-  PASS**, 28 checks, the lock with the die-area goal included (LX4). Of the
-  project's scripts, all passed but the correlation (67.7% against 95%),
-  which stays a listed miss.
-- `stripe_splitter`, the 12-lane block: **SIGNOFF FAIL** (X17), 27 checks
-  passed; `routing` failed on one `Corner_Spacing` marker on M3 that the
-  router's own check did not report. 57,948 cells at synthesis, as in
-  release 1.4; the marker is a row in `signoff/pending`. Of its scripts,
-  all passed but the correlation (59.1%).
+- `stripe_splitter`, the 12-lane block: **SIGNOFF PASS**, 28 checks (X19,
+  the sign-off command on F18's database at commit f483d58). X18 in the
+  release run had failed only on the stale pending row of release 1.5's
+  routing marker, which the new route no longer has.
+- `stripe_splitter_16`, the derivative, on its fixed outline (die 24,224
+  um2, goal at most 24,300): **SIGNOFF PASS**, 28 checks (LX5).
 
-Neither level is signed off by the project's own targets while the
-correlation target stays open; the derivative passes the sign-off command.
-A scripted reroute of the 12-lane marker's nets (`flow/route_repair.tcl`,
-not a stage of the flow) did not finish: the router stopped on pins without
-an access point, and with those nets freed too it took the whole block again
-and was stopped. CI: `.ci/run` from a fresh clone of commit 20d4fd1 with an
-empty HOME passed 12 of 12 steps in 19.5 minutes; later commits change
-documents only.
+Of the project's own scripts, all passed at both levels except the
+correlation at both levels and the 12-lane block's stage margin on `in_clk`
+from placement to the tree (13.1 ps against 10), which stand in
+`signoff/pending`. So both levels pass the sign-off command, and neither is
+signed off by all of the project's own targets. CI: `.ci/run` from a fresh
+clone of commit d7bfaa1 with an empty HOME passed 12 of 12 steps in 17.8
+minutes; later commits change documents, records and `signoff/pending`.
+Commit d7bfaa1 narrowed the placed-design utilization band of the placement
+check to 49% to 51% after the run had measured the growth to the final
+database; it changes no stage input, and the final band that the release
+run checked is the same.
+
+Release 1.6 mends the configuration packets that stopped the stream or gave
+a track the wrong entry (a waiting entry per pass, same-group replacement
+decided at ingress), closes the ready outputs from the edge where the
+synchronized reset falls, clears `egr_data` in a core reset, names the clock
+gate that the netlist holds, and holds utilization within one point of 52%
+(design review, findings C1 to C7).
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| Derivative, sign-off command | closed | SIGNOFF PASS, 28 passed, die 24,224 um2 | LX4 |
-| 12-lane block, sign-off command | open | SIGNOFF FAIL, 27 passed; one Corner_Spacing marker on M3 | X17 |
-| Lanes of the derivative kept compact | closed | free lanes: 610,391 um of global-route wire against 624,884 um for two columns, +35.8 against -2.4 ps at global route; 13 of 16 lanes within 3:1, the others within 4.0:1 | L6, L7 |
-| Flow's port hold against the command's | closed | every input group within 0.01 ps at SS and FF, both levels | F17, LF3 |
-| Derivative port skew, core_clk | closed | 30.3 ps at SS against 50 (56.1 ps in LF2) | LX4 |
-| Derivative clock-pin slew at TT | closed | 26.1 ps against 60 (127.7 ps in LF2); registers on tree branches get a leaf buffer | LX4 |
-| Derivative signal slew at SS | closed | every pin within 320 ps; the ECO has a slew round | LX4, Q16 |
-| Stage margins | closed | 0 losses over their margin at both levels | F17, LF3 |
-| ECO setup round's hold floor | closed | 15 ps = 5 ps margin + largest measured cost 8.4 ps | Q14 |
-| Correlation, worst 1,000 endpoints | open | 67.7% (derivative), 59.1% (12 lanes) against 95% | LF3, F17 |
+| 12-lane block, sign-off command | closed | SIGNOFF PASS, 28 checks | X19 |
+| Derivative, sign-off command | closed | SIGNOFF PASS, 28 checks, die 24,224 um2 | LX5 |
+| Configuration packets (C1 to C3) | closed | `due_flag` and `config_update` fail on release 1.5 and pass now, at both levels | V6, V7 |
+| Ready outputs and `egr_data` at a reset (C4, C5) | closed | locked `test=reset_core` and `test=reset_ingress` pass at both levels | X19, LX5 |
+| Clock gate cell (C6) | closed | synthesis: 50 clock gates, all `ICGx1_ASAP7_75t_R` | F18 |
+| Utilization within one point of 52% (C7) | closed | 52.9% final, 50.8% placed, both levels | F18, LF4 |
+| Stage margins | open (12 lanes) | `in_clk` lost 13.1 ps from placement to the tree against 10 | F18 |
+| Correlation, worst 1,000 endpoints | open | 82.6% (12 lanes), 79.3% (derivative) against 95% | F18, LF4 |
 
 ## Targets and results
 
 The tables compare the specification's targets with the measured results of
-the release run of commit 533da93: X17 for the 12-lane block and LX4 for
-the derivative.
+the release run of commit a35794b: X19 for the 12-lane block (on F18's
+database) and LX5 for the derivative.
 
 | Target | Limit | 12 lanes | Run | 16 lanes | Run |
 | --- | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 57,948 | X17 | 71,045 | LX4 |
-| Track latency | at most 15 cycles | 12 | X17 | 12 | LX4 |
-| Row of 4,096 beams | at most 342 cycles | 342 | X17 | 256 | LX4 |
-| Line and branch coverage | 90% | 100%, 100% | X17 | 100%, 100% | LX4 |
-| Mutants caught | 26 of 30, 14 of 20 control | passed | X17 | passed | LX4 |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +43.1 ps | X17 | +52.4 ps | LX4 |
-| Hold, both modes, SS and FF | 0 ps | +14.7 ps (SS), +5.2 ps (FF) | X17 | +25.1 ps (SS), +3.0 ps (FF) | LX4 |
-| Port skew, core_clk, SS | at most 50 ps | 26.9 ps | X17 | 30.3 ps | LX4 |
-| Clock pin slew at TT | at most 60 ps | 24.8 ps | X17 | 26.1 ps | LX4 |
-| Routing | no judged marker | 1 marker (open) | X17 | pass | LX4 |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows) | X17 | pass | LX4 |
-| Static IR drop | at most 2.5% | 1.11% (7.8 mV) | X17 | 1.09% (7.6 mV) | LX4 |
-| Die area | at most 21,100 / 24,300 um2 | 21,042 um2 | X17 | 24,224 um2 | LX4 |
-| Utilization (cells, taps, banks) | 52% | 51.4% | F17 | 51.7% | LF3 |
-| SLVT share | at most 32% | 23.0% | F17 | 22.9% | LF3 |
-| Scan | 16 chains, one domain each | 16 chains, shift passes | F17 | 16 chains, shift passes | LF3 |
-| Four-state reset run | no unknown control output | pass | F17 | pass | LF3 |
-| Stage margins | each loss within its stage's margin | pass | F17 | pass | LF3 |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 59.1% (open) | F17 | 67.7% (open) | LF3 |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 59,904 | X19 | 72,886 | LX5 |
+| Track latency | at most 15 cycles | 12 | X19 | 12 | LX5 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X19 | 256 | LX5 |
+| Line and branch coverage | 90% | 100%, 100% | X19 | 100%, 100% | LX5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | X19 | 30 of 30, 19 of 20 | LX5 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +23.3 ps | X19 | +40.3 ps | LX5 |
+| Hold, both modes, SS and FF | 0 ps | +15.9 ps (SS), +5.1 ps (FF) | X19 | +11.3 ps (SS), +5.4 ps (FF) | LX5 |
+| Port skew, core_clk, SS | at most 50 ps | 30.7 ps | X19 | 32.7 ps | LX5 |
+| Clock pin slew at TT | at most 60 ps | 35.2 ps | X19 | 38.6 ps | LX5 |
+| Routing | no judged marker | pass | X19 | pass | LX5 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows) | X19 | pass | LX5 |
+| Static IR drop | at most 2.5% | 1.02% (7.1 mV, VSS) | X19 | 1.02% (7.1 mV, VSS) | LX5 |
+| Die area | at most 21,100 / 24,300 um2 | 21,042 um2 | X19 | 24,224 um2 | LX5 |
+| Utilization (cells, taps, banks) | 52%, within one point | 52.9% | F18 | 52.9% | LF4 |
+| SLVT share | at most 32% | 21.8% | F18 | 22.3% | LF4 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | F18 | 16 chains, shift passes | LF4 |
+| Four-state reset run | no unknown control output | pass | F18 | pass | LF4 |
+| Stage margins | each loss within its stage's margin | `in_clk` 13.1 ps over 10 (open) | F18 | pass | LF4 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 82.6% (open) | F18 | 79.3% (open) | LF4 |
 
-Power at the workload's activity is 82.8 mW for the 12-lane block and 87.1
-mW for the derivative (runs X17, LX4). Power, the drop and the figures on
+Power at the workload's activity is 82.7 mW for the 12-lane block and 87.2
+mW for the derivative (runs X19, LX5). Power, the drop and the figures on
 the banks rest on their typical-only view and are estimates. Detailed route
-took 48.5 minutes at 21.9 GB (F17) and 65.0 minutes at 29.9 GB (LF3), one
+took 51.8 minutes at 23.7 GB (F18) and 53.1 minutes at 29.2 GB (LF4), one
 after the other.
+
+Release 1.6 is compared with release 1.5 in "Runs Q17 to LX5: release 1.6",
+section 6. The 12-lane block's setup at SS fell from +43.1 to +23.3 ps, with
+the track start registers behind the pass table's new three-way selection
+among its worst endpoints; the cells at synthesis rose by 1,956 (12 lanes)
+and 1,841 (16 lanes), most of them the waiting entries.
 
 Release 1.5 is compared with release 1.4 and with the derivative's
 lane-order pass in "Runs L6 to LX4: release 1.5", section 5.
@@ -249,25 +260,27 @@ it builds everything), builds and reads back the hand-off views, runs the
 sign-off command in both modes and at SS, TT and FF, and then the project's
 own scripts: the scan shift simulation, the scan enable timing and the
 four-state simulation, each with its seen-to-fail copy, the equivalence proof
-of mutant 103, the floorplan, scan chain and SLVT targets on the final
+of the window unit's surviving mutant, the floorplan, utilization, scan chain and SLVT targets on the final
 database, the kit's RC in the final database (with a copy that must fail),
 clock skew, the global-route setup and hold correlations, the ECO's reading
 against the final extraction (`make eco_floor`, with a copy that must fail),
 the guide report, the stage margins, the RC fit, the worst paths (with the
 worst hold path from each input group at SS and FF), the delay cells and
-the swap costs. `build/` is the output folder. In the release run of both
-levels, `make signoff` took 201 minutes from an empty `build/` on 15 cores,
-each level's flow on 8 threads (runs F17 and LF3).
+the swap costs. `build/` is the output folder. In release 1.6, `make
+signoff` took 169 minutes on 15 cores, each level's flow on 8 threads, after
+30 minutes of the same flows to global route (runs F18 and LF4); from an empty
+`build/`, release 1.5's took 201 minutes.
 
 ## Derivative with 16 lanes
 
 The level `stripe_splitter_16` is the same RTL with `SPLITTER_LANES=16`, so
 that a row of 4,096 beams takes 256 cycles. Its outline is fixed at a core
 of 185.76 by 123.12 um and a die of 190.08 by 127.44 um (24,224 um2), a goal
-of the locked limits. In release 1.5 (run LF3, sign-off run LX4, commit
-533da93) it passes the sign-off command with 28 checks. Its records are
-"Runs L1 to LX3: 16-lane derivative" and "Runs L6 to LX4: release 1.5";
-the integration notes, section 12, give its outline, pins and row cycles.
+of the locked limits. In release 1.6 (run LF4, sign-off run LX5, commit
+a35794b) it passes the sign-off command with 28 checks, as in release 1.5
+(LF3, LX4). Its records are "Runs L1 to LX3: 16-lane derivative", "Runs L6
+to LX4: release 1.5" and "Runs Q17 to LX5: release 1.6"; the integration
+notes, section 12, give its outline, pins and row cycles.
 
 - Lanes: placed freely. On the fixed outline, two columns of eight lanes in
   lane order (run L7) routed with 2.4% more wire and 38.2 ps less setup at
@@ -286,6 +299,18 @@ the integration notes, section 12, give its outline, pins and row cycles.
 - Margins: the stage-margin script passes on LF3 with the margins measured
   on LF2. The tree stage's loss on `in_clk` lies on the clock gates' enable
   paths, not on hold repair (run Q15).
+
+## Release 1.5
+
+Release 1.5 is commit 533da93 (flow runs F17 and LF3, sign-off runs X17 and
+LX4); the record is "Runs L6 to LX4: release 1.5". The derivative passed the
+sign-off command with 28 checks on its fixed outline. The 12-lane block
+failed `routing` on one `Corner_Spacing` marker on M3 that the router's own
+check had not reported. `flow/route_repair.tcl`, which is not a stage of the
+flow, CI or `make signoff`, reroutes listed nets on that routed database
+(the 12-lane `5_2_route.odb` of commit 533da93); it stopped with DRT-1231
+on a first try and was stopped unfinished on a second. Release 1.6's route
+has no marker and needs no repair.
 
 ## Release 1.4
 
