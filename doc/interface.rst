@@ -394,14 +394,14 @@ is open, both domains
 * clear the configuration toggles, the staged packet and the entries that are
   not yet current.
 
-``pix_restart`` is high while the ingress domain is in reset or sees the
-handshake open. Every word accepted up to and including the edge at which it
-rises is discarded, whether or not it was written. Both pointers and the
-release target restart at zero. ``pix_ready`` rises once the handshake has
-closed. Tracks in flight run to their end, and ``trk_ready`` rises after the
-handshake has closed and L + 3 core cycles after the edge that took the last
-of them, L being its length in cycles. The decompressor then starts again at
-group 0, word 0.
+``pix_restart`` is high from E3 of an ingress reset, and while the ingress
+domain sees the handshake open. Every word accepted up to and including the
+edge at which it rises is discarded, whether or not it was written. Both
+pointers and the release target restart at zero. ``pix_ready`` rises once the
+handshake has closed. Tracks in flight run to their end, and ``trk_ready``
+rises after the handshake has closed and L + 3 core cycles after the edge that
+took the last of them, L being its length in cycles. The decompressor then
+starts again at group 0, word 0.
 
 ================ ============================================= ==================================================
 Event            Ingress domain                                Core domain
