@@ -412,11 +412,16 @@ listed below.
 ============= ================= =============== ===================================================
 Stage         Setup margin      Hold margin     Derived from
 ============= ================= =============== ===================================================
-Placement     10 ps, with the   none            Run F3 lost 20.8 ps on ``core_clk`` and 51.6 ps on
-              tree loss added                   ``in_clk`` from placement to the tree, against a
-              to the setup                      margin of 20 ps. The loss is now added to each
-              uncertainty                       clock's setup uncertainty at placement (20 ps and
-                                                50 ps), and the margin covers the spread.
+Placement     10 ps, with each  none            The tree clocks each clock gate at the head of its
+              gate's advance                    branch, 57 to 211 ps ahead of its clock's mean
+              as a latency and                  register arrival by the registers behind it
+              the rest of the                   (``make gate_advance`` on runs F18 and LF4, run Q18).
+              tree loss added                   Each gate's clock pin takes its group's largest
+              to the setup                      advance as a negative latency at placement, and
+              uncertainty                       the rest of each clock's loss to the tree is added
+                                                to its setup uncertainty (20 and 61 ps at 12
+                                                lanes, 33 and 89 ps at 16). The margin covers the
+                                                spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
 Global route  15 ps             10 ps           The stage's own resistance-aware route, timed by
@@ -441,8 +446,12 @@ ECO           floor of 40 ps    5 ps            works on the extracted parasitic
 ============= ================= =============== ===================================================
 
 Ideal clocks at placement leave out the skew that the tree adds between launch
-and capture, which is why the loss to the tree is taken into the uncertainty
-and not into the margin. ``flow/report/stage_margins.tcl`` (``make
+and capture, which is why the loss to the tree is taken into the latency of
+the gates and the uncertainty, and not into the margin. The rest of the
+``in_clk`` loss lies on the input word gate's enable from ``pix_valid``: after
+the tree, hold repair puts delay cells on ``pix_valid`` (35.4 ps in F18, 79.0
+ps in LF4) for the free registers, which are clocked after the register from
+which the port budgets count. ``flow/report/stage_margins.tcl`` (``make
 stage_margins``) compares the worst slack of each clock after each stage and
 fails when a loss exceeds the margin of the stage that it leaves.
 
@@ -610,8 +619,11 @@ Setting                          Value       Origin
 ``floorplan(tap_distance)``      25 um       taps at most twice this apart in every row
 ``place(density)``               0.62        global placement target density
 ``place(setup_margin)``          10 ps       section 5
-``place(tree_skew,core_clk)``,   20 ps,      tree losses of run F3
-``place(tree_skew,in_clk)``      50 ps
+``place(gate_advance,core_clk)`` 98, 119,    largest advance of each group of clock gates
+                                 207 ps      (up to 40, up to 160, more registers) on
+``place(gate_advance,in_clk)``   115 ps      the tree of run F18 (section 5.1)
+``place(tree_skew,core_clk)``,   20 ps,      rest of the tree losses of run F18 (section
+``place(tree_skew,in_clk)``      61 ps       5.1)
 ``place(max_wns_core)``,         -50 ps,     warning limits on placement slack
 ``place(max_wns_in)``            -62 ps
 ``place(signal_rc)``,            52.4, 0.168 routed fit of run F1 (ohm/um, fF/um)

@@ -256,10 +256,13 @@ Global route to final   -2.6         -14.9
 
 With ideal clocks, placement cannot see the skew that the tree adds between a
 launching and a capturing register, and that skew is the loss from placement
-to the tree. Placement therefore times each clock with its measured loss added
-to the setup uncertainty (20 ps on ``core_clk``, 50 ps on ``in_clk``), and
-repairs to a margin of 10 ps, which covers the spread of that loss from run to
-run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
+to the tree. Most of it lies at the clock gates, which the tree clocks at the
+head of their branches, ahead of the registers. Placement therefore gives each
+gate's clock pin the advance measured on gates with as many registers behind
+them as a negative latency, times each clock with the rest of its measured loss
+added to the setup uncertainty (20 ps on ``core_clk``, 61 ps on ``in_clk``;
+33 and 89 ps in the derivative), and repairs to a margin of 10 ps, which
+covers the spread of that loss from run to run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
 the first full pass (run F1). A stage meets its margin when its loss to the
 next stage is no larger than the margin.
 

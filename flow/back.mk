@@ -323,6 +323,16 @@ hold_correlation: $(FINAL) $(SPEFS)
 	$(RUN) $(OPENROAD) -exit -no_init flow/report/hold_correlation.tcl > $(REPORTS)/hold_correlation.log 2>&1 || (tail -5 $(REPORTS)/hold_correlation.log; exit 1)
 	@grep -E "^hold_correlation:" $(REPORTS)/hold_correlation.log
 
+# Each clock gate's advance ahead of its clock's registers on the tree
+# stage's database, from which the settings' gate advance tables come
+.PHONY: gate_advance
+gate_advance: $(CTS)
+	@mkdir -p $(REPORTS)
+	STAGE_ODB=$(CTS) REPORT=$(REPORTS)/gate_advance.rpt $(RUN) $(OPENROAD) -exit -no_init \
+	    flow/report/gate_advance.tcl > $(REPORTS)/gate_advance.log 2>&1 || (tail -5 $(REPORTS)/gate_advance.log; exit 1)
+	@grep -E "^gate_advance:" $(REPORTS)/gate_advance.log
+	@tail -6 $(REPORTS)/gate_advance.rpt
+
 # The correlation run writes the extracted slack that this step reads, and
 # a miss of its own target does not stop this measurement.
 stage_margins: $(CTS) $(GROUTE) $(FINAL)

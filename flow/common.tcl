@@ -226,6 +226,33 @@ proc report_clock_slack {file} {
     close $handle
 }
 
+# Each clock's worst setup slack on the clock gates' enables and on every
+# other endpoint, one line each, to the open channel handle
+proc report_enable_slack {handle} {
+    set enables [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::platform(clock_gate)} {
+            dict set enables [plain [$inst getName]]/ENA 1
+        }
+    }
+    puts $handle [format "%-9s %-8s %9s  %s" clock ends slack_ps endpoint]
+    foreach clock {core_clk in_clk} {
+        set worst [dict create enable {} other {}]
+        foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set kind [expr {[dict exists $enables $name] ? "enable" : "other"}]
+            set slack [get_property $path slack]
+            set held [dict get $worst $kind]
+            if {![llength $held] || $slack < [lindex $held 0]} { dict set worst $kind [list $slack $name] }
+        }
+        foreach kind {enable other} {
+            set held [dict get $worst $kind]
+            if {![llength $held]} { error "report_enable_slack: no $kind endpoint on $clock" }
+            puts $handle [format "%-9s %-8s %9.1f  %s" $clock $kind {*}$held]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

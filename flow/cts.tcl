@@ -402,5 +402,8 @@ report_clock_slack $output/4_cts_slack.rpt
 set handle [open $output/4_cts_slack.rpt a]
 puts $handle "setup_margin $setup_margin ps"
 close $handle
+set handle [open $output/4_cts_enables.rpt w]
+report_enable_slack $handle
+close $handle
 
 write_db $output/4_cts.odb

@@ -9,13 +9,42 @@ load_checkpoint $output/3_gplace.odb
 set block [ord::get_db_block]
 
 # Ideal clocks leave out the skew that the tree adds between launch and
-# capture. Each clock's loss from placement to the tree in the earlier runs
+# capture. The clock gates' advance is given below as their latency, the
+# rest of each clock's loss from placement to the tree in the earlier runs
 # is added to its setup uncertainty here, and the stage margin covers the
-# spread around it.
+# spread around both.
 foreach clock {core_clk in_clk} {
     set_clock_uncertainty -setup [expr {$::setup_uncertainty($clock) + $::place(tree_skew,$clock)}] \
         [get_clocks $clock]
 }
+
+# The tree puts each clock gate at the head of its branch, so that the gate
+# is clocked ahead of the registers by its own delay and that of the
+# buffers below it, while an ideal clock reaches both at once. Each gate's
+# clock pin takes the advance that the settings give for the registers
+# behind it as a negative latency, and its output pin a latency of zero, so
+# that only the check on the gate's enable moves.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::platform(clock_gate)} continue
+    set name [plain [$inst getName]]
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} { error "place: $name is clocked by [llength $clocks] clocks" }
+    set out [[$inst findITerm GCLK] getNet]
+    set registers [expr {$out eq "NULL" ? 0 : [llength [$out getITerms]] - 1}]
+    set advance ""
+    foreach {most value} $::place(gate_advance,[lindex $clocks 0]) {
+        if {$registers <= $most} {
+            set advance $value
+            break
+        }
+    }
+    if {$advance eq ""} { error "place: $name gates $registers registers, more than the advance table holds" }
+    set_clock_latency [expr {-$advance}] [get_pins $name/CLK]
+    set_clock_latency 0 [get_pins $name/GCLK]
+    incr gates
+}
+puts "place: $gates clock gates clocked ahead of their registers"
 
 # ------------------------------------------------------------------------------
 # Electrical and timing repair
@@ -50,6 +79,9 @@ foreach clock {core_clk in_clk} {
         -digits 1 -group_path_count 5 > $output/3_place_$clock.rpt
 }
 report_checks -path_delay max -group_path_count 20 -format end > $output/3_place_ends.rpt
+set handle [open $output/3_place_enables.rpt w]
+report_enable_slack $handle
+close $handle
 report_design_area
 sta::redirect_file_begin $output/3_place_cells.rpt
 report_cell_usage

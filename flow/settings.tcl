@@ -60,8 +60,26 @@ set ::floorplan(tap_distance)   25
 
 set ::place(density)            0.62
 set ::place(setup_margin)       10
+# Clock gates: advance in ps ahead of the clock's mean register arrival, as
+# {most registers behind the gate, advance} pairs per clock, each the
+# largest advance of its group of gates on the trees of run F18 (make
+# gate_advance, run Q18): core_clk gates of 18 to 31 registers 65.0 to
+# 97.2 ps, 48 to 97 registers 98.9 to 119.0 ps, 211 to 715 registers 175.3
+# to 206.1 ps; in_clk gates of 97 to 135 registers 113.6 to 114.7 ps.
+set ::place(gate_advance,core_clk) {40 98 160 119 100000 207}
+set ::place(gate_advance,in_clk)   {160 115}
+
+# Setup allowance for the rest of each clock's loss from placement to the
+# tree, with the gates' advance allowed for (run F18, by make gate_advance
+# in run Q18). core_clk gained 7.3 ps with 20. in_clk lost 61 ps with the
+# advance allowed for: placement's worst is then the input word gate's
+# enable from pix_valid (+477.0 ps without an allowance), and after the tree
+# it is the same enable (+416.1 ps), which the tree stage's hold repair
+# delays with a cell on pix_valid (35.4 ps) for the free registers clocked
+# after the budgets' reference, and whose gate reads 5.3 ps more setup time
+# with the tree's slew.
 set ::place(tree_skew,core_clk) 20
-set ::place(tree_skew,in_clk)   50
+set ::place(tree_skew,in_clk)   61
 set ::place(max_wns_core)       -50
 set ::place(max_wns_in)         -62
 

@@ -32,16 +32,25 @@ set ::floorplan(core_height)    123.12
 # two columns of eight lanes in lane order (runs L6 and L7, specification,
 # section 7.6).
 
-# Stage margins measured on run LF2 (specification, section 7.6). Placement
-# to the tree lost 12.7 ps on core_clk and 41.3 ps on in_clk beyond the
-# skew that placement allowed for. On in_clk the loss lies on the clock
-# gates' enable paths (u_ingress.count[1] to the gates' enables): once the
-# tree exists, a gate is clocked well before the register that launches its
-# enable. Hold repair paid none of it (runs LF2 and L7: the worst in_clk
-# paths after the tree carry no delay cell). Each clock's allowance is the
-# whole measured loss.
+# Clock gates: advance ahead of the clock's mean register arrival, as in
+# flow/settings.tcl, on the trees of run LF4 (make gate_advance, run Q18):
+# core_clk gates of 18 to 31 registers 57.5 to 115.1 ps, 48 to 97
+# registers 96.2 to 170.3 ps (the packer's gray gate the largest, the rest
+# at most 123.8 ps), 275 to 779 registers 148.8 to 211.3 ps; in_clk gates
+# of 97 to 135 registers 112.6 to 116.5 ps.
+set ::place(gate_advance,core_clk) {40 116 160 171 100000 212}
+set ::place(gate_advance,in_clk)   {160 117}
+
+# Setup allowance for the rest of each clock's loss from placement to the
+# tree (run LF4, by make gate_advance in run Q18). core_clk gained 7.2 ps
+# with 33 (12.7 ps lost beyond 20 in run LF2). in_clk lost 89 ps with the
+# advance allowed for: from the pix_restart output at placement (+460.8
+# ps without an allowance) to the input word gate's enable from pix_valid
+# after the tree (+372.1 ps), which the tree stage's hold repair delays with
+# two cells (79.0 ps) for the free registers clocked after the budgets'
+# reference.
 set ::place(tree_skew,core_clk) 33
-set ::place(tree_skew,in_clk)   92
+set ::place(tree_skew,in_clk)   89
 
 # The tree stage's margin of 20 ps held: global route gained 17.5 ps on
 # core_clk and 3.0 ps on in_clk. The global-route margin is the 95th
