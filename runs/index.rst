@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8, X10 to X12 and X15 to X19), router markers apart.
+runs X3, X5 to X8, X10 to X12 and X15 to X20), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -135,4 +135,11 @@ X18 Release 1.6           a35794b     sign-off  +23.3    n/a    0.0    +5.1     
 X19 Release 1.6           f483d58     sign-off  +23.3    n/a    0.0    +5.1     0    0      8,129 63,184
 LF4 Release 1.6           a35794b     final     +40.3    +373.3 0.0    +5.4     0    n/a    9,755 76,578
 LX5 Release 1.6           a35794b     sign-off  +40.3    n/a    0.0    +5.4     0    0      9,755 76,578
+Q18 Release 1.7           1ce6917     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+T10 Release 1.7           uncommitted groute    +6.1     +414.3 0.0    n/a      0    n/a    n/a   n/a
+T11 Release 1.7           uncommitted groute    +35.2    +363.0 0.0    n/a      0    n/a    n/a   n/a
+F19 Release 1.7           0f9d410     final     +11.3    +420.9 0.0    +5.3     0    n/a    8,130 63,194
+X20 Release 1.7           0f9d410     sign-off  +11.3    n/a    0.0    +5.3     0    0      8,130 63,194
+LF5 Release 1.7           0f9d410     final     +40.3    +367.8 0.0    +2.8     0    n/a    9,760 76,612
+LX6 Release 1.7           0f9d410     sign-off  +40.3    n/a    0.0    +2.8     0    0      9,760 76,612
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
