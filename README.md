@@ -36,7 +36,9 @@ The record is "Runs Q18 to LX6: release 1.7" in `runs/`.
 Of the project's own scripts, 48 of 50 steps passed; the correlation failed
 at both levels and stands in `signoff/pending`. So both levels pass the
 sign-off command, and neither is signed off by all of the project's own
-targets. CI: see the last line of this section.
+targets. CI: `.ci/run` from a fresh clone of commit 3716cc7 with an empty
+HOME passed 12 of 12 steps in 18.8 minutes; the commit after it changes only
+this sentence.
 
 Release 1.7 mends the 12-lane block's loss on `in_clk` from placement to
 the tree (13.1 ps against 10 in release 1.6). The tree clocks each clock
