@@ -414,14 +414,13 @@ Stage         Setup margin      Hold margin     Derived from
 ============= ================= =============== ===================================================
 Placement     10 ps, with each  none            The tree clocks each clock gate at the head of its
               gate's advance                    branch, 57 to 211 ps ahead of its clock's mean
-              as a latency and                  register arrival by the registers behind it
-              the rest of the                   (``make gate_advance`` on runs F18 and LF4, run Q18).
-              tree loss added                   Each gate's clock pin takes its group's largest
-              to the setup                      advance as a negative latency at placement, and
-              uncertainty                       the rest of each clock's loss to the tree is added
-                                                to its setup uncertainty (20 and 61 ps at 12
-                                                lanes, 33 and 89 ps at 16). The margin covers the
-                                                spread.
+              as a latency and                  register arrival (``make gate_advance`` on the
+              the rest of the                   trees of runs Q18, F19 and LF5). Each gate's clock
+              tree loss added                   pin takes its own measured advance, rounded up,
+              to the setup                      as a negative latency at placement, and the rest
+              uncertainty                       of each clock's loss to the tree is added to its
+                                                setup uncertainty (20 and 61 ps at 12 lanes, 33
+                                                and 89 ps at 16). The margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
 Global route  15 ps             10 ps           The stage's own resistance-aware route, timed by
@@ -620,9 +619,9 @@ Setting                          Value       Origin
 ``floorplan(tap_distance)``      25 um       taps at most twice this apart in every row
 ``place(density)``               0.62        global placement target density
 ``place(setup_margin)``          10 ps       section 5
-``place(gate_advance,core_clk)`` 98, 119,    largest advance of each group of clock gates
-                                 207 ps      (up to 40, up to 160, more registers) on
-``place(gate_advance,in_clk)``   115 ps      the tree of run F18 (section 5.1)
+``place(gate_advance)``          98 to       advance of each clock gate by instance
+                                 207 ps      pattern, measured on the trees of runs Q18
+                                             and F19 (section 5.1)
 ``place(tree_skew,core_clk)``,   20 ps,      rest of the tree losses of run F18 (section
 ``place(tree_skew,in_clk)``      61 ps       5.1)
 ``place(max_wns_core)``,         -50 ps,     warning limits on placement slack

@@ -258,8 +258,8 @@ With ideal clocks, placement cannot see the skew that the tree adds between a
 launching and a capturing register, and that skew is the loss from placement
 to the tree. Most of it lies at the clock gates, which the tree clocks at the
 head of their branches, ahead of the registers. Placement therefore gives each
-gate's clock pin the advance measured on gates with as many registers behind
-them as a negative latency, times each clock with the rest of its measured loss
+gate's clock pin its own advance, measured on earlier trees, as a negative
+latency, times each clock with the rest of its measured loss
 added to the setup uncertainty (20 ps on ``core_clk``, 61 ps on ``in_clk``;
 33 and 89 ps in the derivative), and repairs to a margin of 10 ps, which
 covers the spread of that loss from run to run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on

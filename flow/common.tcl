@@ -226,12 +226,25 @@ proc report_clock_slack {file} {
     close $handle
 }
 
+# Repair may resize a clock gate or swap its threshold voltage, so gates are
+# found by their cell family.
+proc is_clock_gate {master} { string match ICG* [$master getName] }
+
+# A clock gate's advance from the settings, by the first pattern that
+# matches its instance name, or an empty string
+proc gate_advance {name} {
+    foreach {pattern advance} $::place(gate_advance) {
+        if {[string match $pattern $name]} { return $advance }
+    }
+    return ""
+}
+
 # Each clock's worst setup slack on the clock gates' enables and on every
 # other endpoint, one line each, to the open channel handle
 proc report_enable_slack {handle} {
     set enables [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $::platform(clock_gate)} {
+        if {[is_clock_gate [$inst getMaster]]} {
             dict set enables [plain [$inst getName]]/ENA 1
         }
     }

@@ -21,25 +21,15 @@ foreach clock {core_clk in_clk} {
 # The tree puts each clock gate at the head of its branch, so that the gate
 # is clocked ahead of the registers by its own delay and that of the
 # buffers below it, while an ideal clock reaches both at once. Each gate's
-# clock pin takes the advance that the settings give for the registers
-# behind it as a negative latency, and its output pin a latency of zero, so
-# that only the check on the gate's enable moves.
+# clock pin takes the advance that the settings give for that gate as a
+# negative latency, and its output pin a latency of zero, so that only the
+# check on the gate's enable moves.
 set gates 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::platform(clock_gate)} continue
+    if {![is_clock_gate [$inst getMaster]]} continue
     set name [plain [$inst getName]]
-    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]
-    if {[llength $clocks] != 1} { error "place: $name is clocked by [llength $clocks] clocks" }
-    set out [[$inst findITerm GCLK] getNet]
-    set registers [expr {$out eq "NULL" ? 0 : [llength [$out getITerms]] - 1}]
-    set advance ""
-    foreach {most value} $::place(gate_advance,[lindex $clocks 0]) {
-        if {$registers <= $most} {
-            set advance $value
-            break
-        }
-    }
-    if {$advance eq ""} { error "place: $name gates $registers registers, more than the advance table holds" }
+    set advance [gate_advance $name]
+    if {$advance eq ""} { error "place: no advance in the settings matches clock gate $name" }
     set_clock_latency [expr {-$advance}] [get_pins $name/CLK]
     set_clock_latency 0 [get_pins $name/GCLK]
     incr gates

@@ -61,13 +61,26 @@ set ::floorplan(tap_distance)   25
 set ::place(density)            0.62
 set ::place(setup_margin)       10
 # Clock gates: advance in ps ahead of the clock's mean register arrival, as
-# {most registers behind the gate, advance} pairs per clock, each the
-# largest advance of its group of gates on the trees of run F18 (make
-# gate_advance, run Q18): core_clk gates of 18 to 31 registers 65.0 to
-# 97.2 ps, 48 to 97 registers 98.9 to 119.0 ps, 211 to 715 registers 175.3
-# to 206.1 ps; in_clk gates of 97 to 135 registers 113.6 to 114.7 ps.
-set ::place(gate_advance,core_clk) {40 98 160 119 100000 207}
-set ::place(gate_advance,in_clk)   {160 115}
+# {instance pattern, advance} pairs, first match. Each value is the largest
+# advance of the gates that it matches on the trees of runs Q18 and F19
+# (make gate_advance), rounded up. A gate's advance is set by its place in
+# the tree and moved by at most 1.0 ps between the two placements.
+set ::place(gate_advance) {
+    g_lane*                        98
+    u_track.u_s0_gate*            119
+    u_track.g_pass*               101
+    u_config.u_capture_gate*      100
+    u_packer*                     106
+    u_rotator.u_sample_gate*      176
+    u_address.u_area_gate*        176
+    u_address.u_accumulator_gate* 181
+    u_selector*                   183
+    u_rotator.u_area_gate*        183
+    u_rotator.u_bank_gate*        207
+    u_config.u_stage_gate*        115
+    u_ingress*                    114
+    u_writer*                     114
+}
 
 # Setup allowance for the rest of each clock's loss from placement to the
 # tree, with the gates' advance allowed for (run F18, by make gate_advance

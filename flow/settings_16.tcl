@@ -33,13 +33,27 @@ set ::floorplan(core_height)    123.12
 # section 7.6).
 
 # Clock gates: advance ahead of the clock's mean register arrival, as in
-# flow/settings.tcl, on the trees of run LF4 (make gate_advance, run Q18):
-# core_clk gates of 18 to 31 registers 57.5 to 115.1 ps, 48 to 97
-# registers 96.2 to 170.3 ps (the packer's gray gate the largest, the rest
-# at most 123.8 ps), 275 to 779 registers 148.8 to 211.3 ps; in_clk gates
-# of 97 to 135 registers 112.6 to 116.5 ps.
-set ::place(gate_advance,core_clk) {40 116 160 171 100000 212}
-set ::place(gate_advance,in_clk)   {160 117}
+# flow/settings.tcl, on the trees of runs Q18 and LF5, which gave every gate
+# the same advance within 0.1 ps. The first pass's pending and waiting gates
+# are clocked 26 ps earlier than the other passes' gates.
+set ::place(gate_advance) {
+    g_lane*                         116
+    u_track.u_s0_gate*               97
+    u_track.g_pass?0?.u_pending*    124
+    u_track.g_pass?0?.u_waiting*    124
+    u_track.g_pass*                  99
+    u_config.u_capture_gate*         97
+    u_packer*                       171
+    u_address.u_accumulator_gate*   149
+    u_address.u_area_gate*          178
+    u_rotator.u_sample_gate*        201
+    u_rotator.u_bank_gate*          208
+    u_rotator.u_area_gate*          212
+    u_selector*                     212
+    u_config.u_stage_gate*          115
+    u_ingress*                      117
+    u_writer*                       113
+}
 
 # Setup allowance for the rest of each clock's loss from placement to the
 # tree (run LF4, by make gate_advance in run Q18). core_clk gained 7.2 ps

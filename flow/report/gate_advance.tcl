@@ -7,11 +7,9 @@
 # writes to REPORT one row a clock gate: its clock, the registers behind it,
 # the late arrival at its clock pin, the mean late arrival of its clock's
 # registers (near which the port budgets count) and the difference, the
-# gate's advance; then each clock's worst setup slack on the gates' enables
-# and on every other endpoint. Placement times each enable against an ideal
-# clock and sees none of the advance; flow/place.tcl allows for it with the
-# settings' table of advance by registers behind a gate, which these rows
-# give.
+# gate's advance, next to the advance that placement gave it from the
+# settings; then each clock's worst setup slack on the gates' enables and on
+# every other endpoint.
 
 source flow/common.tcl
 source flow/hold.tcl
@@ -63,7 +61,7 @@ foreach clock {core_clk in_clk} {
 
 set rows {}
 foreach inst [$block getInsts] {
-    if {![string match $::platform(clock_gate)* [[$inst getMaster] getName]]} continue
+    if {![is_clock_gate [$inst getMaster]]} continue
     set name [$inst getName]
     set pin [get_pins [plain $name]/CLK]
     set clocks [lmap c [get_property $pin clocks] { get_name $c }]
@@ -78,11 +76,12 @@ if {![llength $rows]} { error "gate_advance: no clock gate found" }
 
 set report [open $::env(REPORT) w]
 puts $report [format "# %s, SS, propagated clocks, placement estimate" [file tail $::env(STAGE_ODB)]]
-puts $report [format "%-9s %6s %10s %8s %10s  %s" clock sinks arrival_ps mean_ps advance_ps gate]
+puts $report [format "%-9s %6s %10s %8s %10s %8s  %s" clock sinks arrival_ps mean_ps advance_ps place_ps gate]
 foreach row [lsort -index 1 -integer [lsort -index 0 $rows]] {
     lassign $row clock sinks arrival clock_mean name
-    puts $report [format "%-9s %6d %10.1f %8.1f %10.1f  %s" $clock $sinks $arrival $clock_mean \
-        [expr {$clock_mean - $arrival}] $name]
+    set placed [gate_advance $name]
+    puts $report [format "%-9s %6d %10.1f %8.1f %10.1f %8s  %s" $clock $sinks $arrival $clock_mean \
+        [expr {$clock_mean - $arrival}] [expr {$placed eq "" ? "none" : $placed}] $name]
 }
 
 # Worst setup slack by clock, on the gates' enables and on the other endpoints
