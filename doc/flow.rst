@@ -347,22 +347,21 @@ fit. The script writes ``build/report/estimate_fit/rc_fit.tcl``, and the flow
 reads ``flow/rc_fit.tcl``, a copy of it taken from a chosen run.
 
 The fit in ``flow/rc_fit.tcl`` comes from the final database and SS
-extraction of release run F19, which took the kit's cut resistance, where
-the fit of run F6 that it replaces had release 1.0's fitted values (run
-Q19, "Runs Q19 to LX7: release 1.8"). The values
-that the data does not decide (M7, V1, V4, V5 and V6) are held at the
-routed fit. The values are listed below.
+extraction of release run F6, whose extraction used release 1.0's fitted cut
+resistance in place of the kit's; it has not been fitted again against an
+extraction with the kit's values (run K3, "Runs R1, K1 to K3 and T1 to T4: the
+estimate's fit"). Its values are listed below.
 
 ======= ============== ============== ============== ==============
 Layer   Routed R       Estimate R     Routed C       Estimate C
         (ohm/um)       (ohm/um)       (fF/um)        (fF/um)
 ======= ============== ============== ============== ==============
-M2      29.8           57.3           0.164          0.137
-M3      31.3           34.2           0.161          0.153
-M4      18.0           17.9           0.188          0.187
-M5      19.0           17.2           0.169          0.151
-M6      11.9           10.6           0.169          0.187
-M7      12.5           12.5           0.109          0.109
+M2      29.7           61.3           0.164          0.138
+M3      31.3           41.6           0.167          0.156
+M4      18.0           18.1           0.187          0.194
+M5      19.0           12.8           0.162          0.157
+M6      11.9           17.2           0.179          0.178
+M7      12.5           12.5           0.164          0.085
 ======= ============== ============== ============== ==============
 
 The cuts are listed below in ohm.
@@ -370,18 +369,18 @@ The cuts are listed below in ohm.
 ======= ========== ==========
 Via     Routed     Estimate
 ======= ========== ==========
-V1      17.5       17.5
-V2      17.7       16.6
-V3      17.7       21.9
-V4      12.1       12.1
-V5      12.2       12.2
-V6      8.4        8.4
+V1      17.8       17.8
+V2      18.3       7.5
+V3      18.2       10.8
+V4      12.8       18.8
+V5      14.9       14.9
+V6      8.6        8.6
 ======= ========== ==========
 
-The estimate's values are not those of the wire. M2 carries about twice
-the routed resistance, which stands for the layer moves and extra V2 cuts
-that detailed route makes at the pins (run R1), and M2's lower capacitance
-for the stub from each pin to its gcell centre. The
+The estimate's values are not those of the wire. M2 and M3 carry about
+twice and 1.3 times the routed resistance, which stands for the layer moves
+and extra V2 cuts that detailed route makes at the pins (run R1), and M2's
+lower capacitance for the stub from each pin to its gcell centre. The
 routed fit comes from ``make rc_fit``, which extracts the final database
 with the kit's rules and fits each layer to the routed wire by least
 squares. M8 and M9 carry no resistance in the kit, which stops the grid
@@ -414,14 +413,13 @@ listed below.
 Stage         Setup margin      Hold margin     Derived from
 ============= ================= =============== ===================================================
 Placement     10 ps, with each  none            The tree clocks each clock gate at the head of its
-              gate's advance                    branch, 50 to 216 ps ahead of its clock's mean
+              gate's advance                    branch, 57 to 211 ps ahead of its clock's mean
               as a latency and                  register arrival (``make gate_advance`` on the
-              the rest of the                   trees of runs T14 and T15). Each gate's clock pin
-              tree loss added                   takes its own advance, measured on a tree of the
-              to the setup                      same global placement and rounded up, as a
-              uncertainty                       negative latency at placement, and the rest of
-                                                each clock's loss to the tree is added to its
-                                                setup uncertainty (20 and 105 ps at 12 lanes, 33
+              the rest of the                   trees of runs Q18, F19 and LF5). Each gate's clock
+              tree loss added                   pin takes its own measured advance, rounded up,
+              to the setup                      as a negative latency at placement, and the rest
+              uncertainty                       of each clock's loss to the tree is added to its
+                                                setup uncertainty (20 and 61 ps at 12 lanes, 33
                                                 and 89 ps at 16). The margin covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
@@ -436,11 +434,7 @@ Global route  15 ps             10 ps           The stage's own resistance-aware
                                                 hold optimism at the hold target is 4.9 ps at FF
                                                 on F14 and 8.8 ps on F13's netlist (run Q7), so
                                                 hold keeps 10 ps. Hold is repaired again after
-                                                the hold buffers are legalized. With the fit of
-                                                F19 the setup optimism's 95th percentile is at
-                                                most 5.8 ps on the netlists of F19, F20 and LF5,
-                                                and all of F20's worst 1,000 FF hold endpoints
-                                                lie within 20 ps (run Q19).
+                                                the hold buffers are legalized.
 ECO           floor of 40 ps    5 ps            works on the extracted parasitics and swaps cells
                                                 to a slower threshold voltage only, so that no
                                                 wire changes (run F7v); a cell is swapped only
@@ -625,11 +619,11 @@ Setting                          Value       Origin
 ``floorplan(tap_distance)``      25 um       taps at most twice this apart in every row
 ``place(density)``               0.62        global placement target density
 ``place(setup_margin)``          10 ps       section 5
-``place(gate_advance)``          81 to       advance of each clock gate by instance
-                                 206 ps      pattern, measured on the tree of run T14
-                                             (section 5.1)
-``place(tree_skew,core_clk)``,   20 ps,      rest of the tree losses of run T14 (section
-``place(tree_skew,in_clk)``      105 ps      5.1)
+``place(gate_advance)``          98 to       advance of each clock gate by instance
+                                 207 ps      pattern, measured on the trees of runs Q18
+                                             and F19 (section 5.1)
+``place(tree_skew,core_clk)``,   20 ps,      rest of the tree losses of run F18 (section
+``place(tree_skew,in_clk)``      61 ps       5.1)
 ``place(max_wns_core)``,         -50 ps,     warning limits on placement slack
 ``place(max_wns_in)``            -62 ps
 ``place(signal_rc)``,            52.4, 0.168 routed fit of run F1 (ohm/um, fF/um)

@@ -257,26 +257,22 @@ Global route to final   -2.6         -14.9
 With ideal clocks, placement cannot see the skew that the tree adds between a
 launching and a capturing register, and that skew is the loss from placement
 to the tree. Most of it lies at the clock gates, which the tree clocks at the
-head of their branches, ahead of the registers. A gate's advance depends on
-the tree, and so on the global placement. Placement therefore gives each
-gate's clock pin its own advance, measured on a tree built from the same
-global placement, as a negative latency, times each clock with the rest of
-its measured loss added to the setup uncertainty (20 ps on ``core_clk``, 105
-ps on ``in_clk``; 33 and 89 ps in the derivative), and repairs to a margin
-of 10 ps, which
+head of their branches, ahead of the registers. Placement therefore gives each
+gate's clock pin its own advance, measured on earlier trees, as a negative
+latency, times each clock with the rest of its measured loss
+added to the setup uncertainty (20 ps on ``core_clk``, 61 ps on ``in_clk``;
+33 and 89 ps in the derivative), and repairs to a margin of 10 ps, which
 covers the spread of that loss from run to run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on
 the first full pass (run F1). A stage meets its margin when its loss to the
 next stage is no larger than the margin.
 
 Global route repairs to margins taken from its estimate's error against the
 extraction that sign-off times. The global router assigns layers with
-resistance awareness, and the estimate uses the stage-delay fit of release
-run F19. The error is measured on the stage's own route, the guides that
-detailed route followed, timed on the final netlist. Setup repairs to the
-95th percentile of the estimate's optimism over the worst 1,000 setup
-endpoints, 14.4 ps with the earlier fit on run F14 (run Q11), so 15 ps.
-With the fit of F19 it is 5.8, 0.7 and 1.3 ps on the netlists of F19, F20
-and LF5 (run Q19). Hold repairs to the largest
+resistance awareness, and the estimate keeps the stage-delay fit of run K3.
+The error is measured on the stage's own route, the guides that detailed
+route followed, timed on the final netlist of run F14 (run Q11). Setup
+repairs to the 95th percentile of the estimate's optimism over the worst
+1,000 setup endpoints, 14.4 ps, so 15 ps. Hold repairs to the largest
 optimism among the endpoints that hold repair leaves at its target
 (estimated slack 10 to 15 ps), 4.9 ps at FF over 926 endpoints of F14 and
 8.8 ps over 897 endpoints of F13's netlist (run Q7), so 10 ps.

@@ -62,37 +62,37 @@ set ::place(density)            0.62
 set ::place(setup_margin)       10
 # Clock gates: advance in ps ahead of the clock's mean register arrival, as
 # {instance pattern, advance} pairs, first match. Each value is the largest
-# advance of the gates that it matches on the tree of run T14 (make
-# gate_advance), rounded up. A gate's advance is set by its place in the
-# tree, so it holds for one global placement: between two placements from
-# the same one (Q18 and F19) no gate moved by more than 1.0 ps, while T14's
-# new global placement moved them by up to 39 ps.
+# advance of the gates that it matches on the trees of runs Q18 and F19
+# (make gate_advance), rounded up. A gate's advance is set by its place in
+# the tree and moved by at most 1.0 ps between the two placements.
 set ::place(gate_advance) {
-    g_lane*                       108
-    u_track.u_s0_gate*             81
-    u_track.g_pass*               108
-    u_config.u_capture_gate*      104
-    u_packer*                      87
-    u_rotator.u_sample_gate*      172
-    u_address.u_area_gate*        163
-    u_address.u_accumulator_gate* 174
-    u_selector*                   206
-    u_rotator.u_area_gate*        189
-    u_rotator.u_bank_gate*        195
+    g_lane*                        98
+    u_track.u_s0_gate*            119
+    u_track.g_pass*               101
+    u_config.u_capture_gate*      100
+    u_packer*                     106
+    u_rotator.u_sample_gate*      176
+    u_address.u_area_gate*        176
+    u_address.u_accumulator_gate* 181
+    u_selector*                   183
+    u_rotator.u_area_gate*        183
+    u_rotator.u_bank_gate*        207
     u_config.u_stage_gate*        115
-    u_ingress*                    115
-    u_writer*                     115
+    u_ingress*                    114
+    u_writer*                     114
 }
 
 # Setup allowance for the rest of each clock's loss from placement to the
-# tree, with the gates' advance allowed for (run T14). core_clk gained 12.3
-# ps with 20. in_clk lost 105 ps with the advance allowed for, all on the
-# input word gate's enable from pix_valid (+482.8 ps at placement without
-# an allowance, +378.0 ps after the tree): the tree stage's hold repair puts
-# two delay cells on pix_valid (78.6 ps) for the free registers clocked
-# after the budgets' reference, where F18's placement took one (35.4 ps).
+# tree, with the gates' advance allowed for (run F18, by make gate_advance
+# in run Q18). core_clk gained 7.3 ps with 20. in_clk lost 61 ps with the
+# advance allowed for: placement's worst is then the input word gate's
+# enable from pix_valid (+477.0 ps without an allowance), and after the tree
+# it is the same enable (+416.1 ps), which the tree stage's hold repair
+# delays with a cell on pix_valid (35.4 ps) for the free registers clocked
+# after the budgets' reference, and whose gate reads 5.3 ps more setup time
+# with the tree's slew.
 set ::place(tree_skew,core_clk) 20
-set ::place(tree_skew,in_clk)   105
+set ::place(tree_skew,in_clk)   61
 set ::place(max_wns_core)       -50
 set ::place(max_wns_in)         -62
 

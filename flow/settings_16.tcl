@@ -33,34 +33,36 @@ set ::floorplan(core_height)    123.12
 # section 7.6).
 
 # Clock gates: advance ahead of the clock's mean register arrival, as in
-# flow/settings.tcl, on the tree of run T15. The third pass's pending and
-# waiting gates are clocked 14 ps earlier than the other passes' gates.
+# flow/settings.tcl, on the trees of runs Q18 and LF5, which gave every gate
+# the same advance within 0.1 ps. The first pass's pending and waiting gates
+# are clocked 26 ps earlier than the other passes' gates.
 set ::place(gate_advance) {
-    g_lane*                         112
-    u_track.u_s0_gate*              102
-    u_track.g_pass?2?.u_pending*    130
-    u_track.g_pass?2?.u_waiting*    130
-    u_track.g_pass*                 116
-    u_config.u_capture_gate*        114
-    u_packer*                       167
-    u_address.u_accumulator_gate*   157
-    u_address.u_area_gate*          186
-    u_rotator.u_sample_gate*        183
-    u_rotator.u_bank_gate*          216
-    u_rotator.u_area_gate*          195
-    u_selector*                     195
-    u_config.u_stage_gate*          111
-    u_ingress*                      114
-    u_writer*                       110
+    g_lane*                         116
+    u_track.u_s0_gate*               97
+    u_track.g_pass?0?.u_pending*    124
+    u_track.g_pass?0?.u_waiting*    124
+    u_track.g_pass*                  99
+    u_config.u_capture_gate*         97
+    u_packer*                       171
+    u_address.u_accumulator_gate*   149
+    u_address.u_area_gate*          178
+    u_rotator.u_sample_gate*        201
+    u_rotator.u_bank_gate*          208
+    u_rotator.u_area_gate*          212
+    u_selector*                     212
+    u_config.u_stage_gate*          115
+    u_ingress*                      117
+    u_writer*                       113
 }
 
 # Setup allowance for the rest of each clock's loss from placement to the
-# tree. core_clk gained 5.1 ps with 33 in run T15 (12.7 ps lost beyond 20
-# in run LF2). in_clk keeps 89 ps, the loss of run LF4, where the tree
-# stage's hold repair put two delay cells (79.0 ps) on pix_valid ahead of
-# the input word gate's enable, for the free registers clocked after the
-# budgets' reference. On T15's placement it put one (35.1 ps), and in_clk
-# gained 58.5 ps.
+# tree (run LF4, by make gate_advance in run Q18). core_clk gained 7.2 ps
+# with 33 (12.7 ps lost beyond 20 in run LF2). in_clk lost 89 ps with the
+# advance allowed for: from the pix_restart output at placement (+460.8
+# ps without an allowance) to the input word gate's enable from pix_valid
+# after the tree (+372.1 ps), which the tree stage's hold repair delays with
+# two cells (79.0 ps) for the free registers clocked after the budgets'
+# reference.
 set ::place(tree_skew,core_clk) 33
 set ::place(tree_skew,in_clk)   89
 
