@@ -413,14 +413,17 @@ listed below.
 Stage         Setup margin      Hold margin     Derived from
 ============= ================= =============== ===================================================
 Placement     10 ps, with each  none            The tree clocks each clock gate at the head of its
-              gate's advance                    branch, 57 to 211 ps ahead of its clock's mean
-              as a latency and                  register arrival (``make gate_advance`` on the
-              the rest of the                   trees of runs Q18, F19 and LF5). Each gate's clock
-              tree loss added                   pin takes its own measured advance, rounded up,
-              to the setup                      as a negative latency at placement, and the rest
-              uncertainty                       of each clock's loss to the tree is added to its
-                                                setup uncertainty (20 and 61 ps at 12 lanes, 33
-                                                and 89 ps at 16). The margin covers the spread.
+              ``in_clk`` gate's                 branch, 57 to 211 ps ahead of its clock's mean
+              advance as a                      register arrival (``make gate_advance`` on the
+              latency and the                   trees of runs Q18, F19 and LF5). Each ``in_clk``
+              rest of the tree                  gate's clock pin takes its own measured advance,
+              loss added to the                 rounded up, as a negative latency at placement,
+              setup uncertainty                 and the rest of each clock's loss to the tree is
+                                                added to its setup uncertainty (20 and 61 ps at
+                                                12 lanes, 33 and 89 ps at 16). The ``core_clk``
+                                                gates stay on the ideal clock, since the tree
+                                                stage's repair meets their enables. The margin
+                                                covers the spread.
 Tree          20 ps             10 ps           Run F1 lost 18.4 ps on ``core_clk`` from the tree
                                                 to global route, against 15 ps.
 Global route  15 ps             10 ps           The stage's own resistance-aware route, timed by
@@ -458,8 +461,8 @@ fails when a loss exceeds the margin of the stage that it leaves.
 -----------------
 
 The losses measured in each full run are listed below, in ps at SS. A negative
-loss is a gain. From F19 on, placement gives each clock gate its advance
-(section 5.1). Runs F1 and F3 had a placement margin of 20 ps without the
+loss is a gain. In F19 and F20 placement gave each clock gate its advance,
+from F21 on only the ``in_clk`` gates (section 5.1). Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
 ========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
@@ -619,8 +622,10 @@ Setting                          Value       Origin
 ``floorplan(tap_distance)``      25 um       taps at most twice this apart in every row
 ``place(density)``               0.62        global placement target density
 ``place(setup_margin)``          10 ps       section 5
-``place(gate_advance)``          98 to       advance of each clock gate by instance
-                                 207 ps      pattern, measured on the trees of runs Q18
+``place(advance_clocks)``        ``in_clk``  clocks whose gates take an advance at
+                                             placement (section 5.1)
+``place(gate_advance)``          114, 115 ps advance of each ``in_clk`` gate by instance
+                                             pattern, measured on the trees of runs Q18
                                              and F19 (section 5.1)
 ``place(tree_skew,core_clk)``,   20 ps,      rest of the tree losses of run F18 (section
 ``place(tree_skew,in_clk)``      61 ps       5.1)

@@ -257,9 +257,11 @@ Global route to final   -2.6         -14.9
 With ideal clocks, placement cannot see the skew that the tree adds between a
 launching and a capturing register, and that skew is the loss from placement
 to the tree. Most of it lies at the clock gates, which the tree clocks at the
-head of their branches, ahead of the registers. Placement therefore gives each
-gate's clock pin its own advance, measured on earlier trees, as a negative
-latency, times each clock with the rest of its measured loss
+head of their branches, ahead of the registers. Placement therefore gives the
+clock pin of each ``in_clk`` gate its own advance, measured on earlier trees,
+as a negative latency, and leaves the ``core_clk`` gates, whose enables the
+tree stage's repair meets, on the ideal clock. It times each clock with the
+rest of its measured loss
 added to the setup uncertainty (20 ps on ``core_clk``, 61 ps on ``in_clk``;
 33 and 89 ps in the derivative), and repairs to a margin of 10 ps, which
 covers the spread of that loss from run to run. The tree stage repairs to 20 ps, since global route lost up to 18.4 ps on

@@ -20,14 +20,17 @@ foreach clock {core_clk in_clk} {
 
 # The tree puts each clock gate at the head of its branch, so that the gate
 # is clocked ahead of the registers by its own delay and that of the
-# buffers below it, while an ideal clock reaches both at once. Each gate's
-# clock pin takes the advance that the settings give for that gate as a
-# negative latency, and its output pin a latency of zero, so that only the
-# check on the gate's enable moves.
+# buffers below it, while an ideal clock reaches both at once. On the
+# clocks that the settings name, each gate's clock pin takes its advance
+# from the settings as a negative latency, and its output pin a latency of
+# zero, so that only the check on the gate's enable moves.
 set gates 0
 foreach inst [$block getInsts] {
     if {![is_clock_gate [$inst getMaster]]} continue
     set name [plain [$inst getName]]
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} { error "place: $name is clocked by [llength $clocks] clocks" }
+    if {[lindex $clocks 0] ni $::place(advance_clocks)} continue
     set advance [gate_advance $name]
     if {$advance eq ""} { error "place: no advance in the settings matches clock gate $name" }
     set_clock_latency [expr {-$advance}] [get_pins $name/CLK]

@@ -60,23 +60,16 @@ set ::floorplan(tap_distance)   25
 
 set ::place(density)            0.62
 set ::place(setup_margin)       10
-# Clock gates: advance in ps ahead of the clock's mean register arrival, as
-# {instance pattern, advance} pairs, first match. Each value is the largest
-# advance of the gates that it matches on the trees of runs Q18 and F19
-# (make gate_advance), rounded up. A gate's advance is set by its place in
-# the tree and moved by at most 1.0 ps between the two placements.
+# Clock gates: on the clocks listed, advance in ps ahead of the clock's
+# mean register arrival, as {instance pattern, advance} pairs, first match,
+# each the largest advance of the gates that it matches on the trees of
+# runs Q18 and F19 (make gate_advance), rounded up. core_clk gates take none.
+# The tree stage's repair meets their enables, and core_clk gained 7.3 ps
+# from placement to the tree without them (F18). Timed with their advance,
+# placement's repair reshaped the track's pass decode, which the pending
+# entries' data shares, and the correlation fell (F19, F20).
+set ::place(advance_clocks) in_clk
 set ::place(gate_advance) {
-    g_lane*                        98
-    u_track.u_s0_gate*            119
-    u_track.g_pass*               101
-    u_config.u_capture_gate*      100
-    u_packer*                     106
-    u_rotator.u_sample_gate*      176
-    u_address.u_area_gate*        176
-    u_address.u_accumulator_gate* 181
-    u_selector*                   183
-    u_rotator.u_area_gate*        183
-    u_rotator.u_bank_gate*        207
     u_config.u_stage_gate*        115
     u_ingress*                    114
     u_writer*                     114

@@ -33,23 +33,11 @@ set ::floorplan(core_height)    123.12
 # section 7.6).
 
 # Clock gates: advance ahead of the clock's mean register arrival, as in
-# flow/settings.tcl, on the trees of runs Q18 and LF5, which gave every gate
-# the same advance within 0.1 ps. The first pass's pending and waiting gates
-# are clocked 26 ps earlier than the other passes' gates.
+# flow/settings.tcl, on the trees of runs Q18 and LF5. core_clk gates take
+# none: core_clk gained 7.2 ps from placement to the tree without them
+# (LF4), and the correlation fell with them (LF5, LF6).
+set ::place(advance_clocks) in_clk
 set ::place(gate_advance) {
-    g_lane*                         116
-    u_track.u_s0_gate*               97
-    u_track.g_pass?0?.u_pending*    124
-    u_track.g_pass?0?.u_waiting*    124
-    u_track.g_pass*                  99
-    u_config.u_capture_gate*         97
-    u_packer*                       171
-    u_address.u_accumulator_gate*   149
-    u_address.u_area_gate*          178
-    u_rotator.u_sample_gate*        201
-    u_rotator.u_bank_gate*          208
-    u_rotator.u_area_gate*          212
-    u_selector*                     212
     u_config.u_stage_gate*          115
     u_ingress*                      117
     u_writer*                       113
