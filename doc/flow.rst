@@ -465,16 +465,16 @@ loss is a gain. In F19 and F20 placement gave each clock gate its advance,
 from F21 on only the ``in_clk`` gates (section 5.1). Runs F1 and F3 had a placement margin of 20 ps without the
 uncertainty term, and run F1 a tree margin of 15 ps.
 
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
-Step and clock            F1       F3       F4       F5a      F8       F10      F11      F15      F16      F18      F19      Margin now
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
-Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     -7.3     -7.3     -7.3     -3.3     10
-Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      0.1      -18.4    13.1     -0.1     10
-Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    1.1      0.9      2.2      7.4      20
-Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      3.2      -5.8     1.8      1.8      20
-Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    -21.6    -23.1    -8.0     -5.2     15
-Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     -3.7     -12.5    -5.9     -6.6     15
-========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Step and clock            F1       F3       F4       F5a      F8       F10      F11      F15      F16      F18      F19      F20      F22      Margin now
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
+Placement to tree, core   7.7      20.8     -3.0     -3.0     -6.6     -7.3     -7.3     -7.3     -7.3     -7.3     -3.3     -8.2     -7.3     10
+Placement to tree, in     63.3     51.6     2.7      -1.7     4.2      0.1      0.1      0.1      -18.4    13.1     -0.1     0.9      0.9      10
+Tree to route, core       18.4     -21.5    2.3      3.7      11.0     -5.9     -11.8    1.1      0.9      2.2      7.4      3.3      2.2      20
+Tree to route, in         2.5      4.2      2.9      9.0      4.0      8.1      8.1      3.2      -5.8     1.8      1.8      -1.8     1.8      20
+Route to final, core      -35.3    -2.6     -10.7    1.3      -24.1    -14.9    -10.7    -21.6    -23.1    -8.0     -5.2     -2.9     -8.0     15
+Route to final, in        -9.9     -14.9    -13.4    -23.2    -8.7     -7.9     -8.2     -3.7     -12.5    -5.9     -6.6     -2.3     -5.9     15
+========================= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ===========
 
 In run F5a placement ended at +11.6 ps on ``core_clk`` and +363.4 ps on
 ``in_clk`` with the added uncertainty, the tree at +14.6 ps and +365.1 ps

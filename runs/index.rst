@@ -6,15 +6,15 @@
 Run records
 ===========
 
-Each run that decided something has a record in this folder, apart from
-runs V1, V2, V6 and V7 of the bench, coverage and mutants, which are
-recorded in "Stripe splitter: verification", section 2. The table lists every run with
-the stage it reached and its main figures, and n/a where the run took no such
-figure. Run G2 was stopped in detailed route, runs C2 and F5b in global
-route, T3 in global route and F7e in the ECO stage's detailed route, so their
-rows give the last stage that they finished. The record column names each
-record by the end of its title, which begins with the runs that it holds
-(for example "Runs F7 to X8: release 1.1").
+Each run that decided something has a record in this folder, apart from runs
+V1, V2, V6 and V7 of the bench, coverage and mutants, which are recorded in
+"Stripe splitter: verification", section 2. The table lists every run with the
+stage it reached and its main figures, and n/a where the run took no such
+figure. Run G2 was stopped in detailed route, runs C2 and F5b in global route,
+T3 in global route, F7e in the ECO stage's detailed route, F21 in detailed
+route and LF7 before it, so their rows give the last stage that they finished.
+The record column names each record by the end of its title, which begins with
+the runs that it holds (for example "Runs F7 to X8: release 1.1").
 
 Slack is at SS for setup and at FF for hold, in ps. Area is the standard-cell
 area without fill or banks, in um2. Up to run X1 it is the flow's figure,
@@ -23,7 +23,7 @@ it is the sign-off command's cell area, which leaves the taps out. F1 gives
 the extracted slack of the flow's own report, X1 that of the sign-off
 command. DRC counts the sign-off deck's violations beyond the rules that
 stock blocks break too, on the windows that the command draws (44 of 216 in
-runs X3, X5 to X8, X10 to X12 and X15 to X20), router markers apart.
+runs X3, X5 to X8, X10 to X12 and X15 to X22), router markers apart.
 
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======
 Run Record                Commit      Stage     WNS core WNS in TNS    Hold WNS Over DRC    Area  Cells
@@ -142,4 +142,19 @@ F19 Release 1.7           0f9d410     final     +11.3    +420.9 0.0    +5.3     
 X20 Release 1.7           0f9d410     sign-off  +11.3    n/a    0.0    +5.3     0    0      8,130 63,194
 LF5 Release 1.7           0f9d410     final     +40.3    +367.8 0.0    +2.8     0    n/a    9,760 76,612
 LX6 Release 1.7           0f9d410     sign-off  +40.3    n/a    0.0    +2.8     0    0      9,760 76,612
+Q19 Release 1.8           2560f0c     analysis  n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+T12 Release 1.8           uncommitted tree      +18.4    +416.1 0.0    n/a      n/a  n/a    n/a   n/a
+T13 Release 1.8           uncommitted tree      +17.9    +372.1 0.0    n/a      n/a  n/a    n/a   n/a
+F20 Release 1.8           00925f9     final     +18.0    +420.2 0.0    +5.0     0    n/a    8,132 63,196
+X21 Release 1.8           00925f9     sign-off  +18.0    n/a    0.0    +5.0     0    0      8,132 63,196
+LF6 Release 1.8           00925f9     final     +40.5    +366.0 0.0    n/a      0    n/a    n/a   n/a
+T14 Release 1.8           uncommitted tree      +16.5    +378.0 0.0    n/a      n/a  n/a    n/a   n/a
+T15 Release 1.8           uncommitted tree      +18.1    +413.3 0.0    n/a      n/a  n/a    n/a   n/a
+F21 Release 1.8           c54e893     groute    +17.2    +378.9 0.0    n/a      0    n/a    n/a   n/a
+LF7 Release 1.8           c54e893     groute    +35.0    +411.6 0.0    n/a      0    n/a    n/a   n/a
+T16 Release 1.8           uncommitted placement +10.2    +417.0 0.0    n/a      n/a  n/a    n/a   n/a
+F22 Release 1.8           cc70350     final     +23.3    +420.2 0.0    +5.1     0    n/a    8,129 63,184
+X22 Release 1.8           cc70350     sign-off  +23.3    n/a    0.0    +5.1     0    0      8,129 63,184
+LF8 Release 1.8           cc70350     final     +40.3    +373.3 0.0    +5.4     0    n/a    9,755 76,578
+LX7 Release 1.8           cc70350     sign-off  +40.3    n/a    0.0    +5.4     0    0      9,755 76,578
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

@@ -13,90 +13,98 @@ gray levels to the blanking-plate serializer. It is hardened flat in ASAP7 by
 the project's own Yosys and OpenROAD flow, with full scan in 16 chains and
 two clock trees.
 
-The picture shows the derivative's final database of run LF5 (release 1.7,
-commit 0f9d410), drawn by `make picture LEVEL=stripe_splitter_16`: banks in
+The picture shows the derivative's final database of run LF8 (release 1.8,
+commit cc70350), drawn by `make picture LEVEL=stripe_splitter_16`: banks in
 black, RVT cells in blue, LVT in orange, SLVT in red, clock cells in green
-and hold delay cells in violet. The 12-lane block's picture of run F19 is
+and hold delay cells in violet. The 12-lane block's picture of run F22 is
 `doc/layout.png`.
 
-![Layout of run LF5](doc/layout_16.png)
+![Layout of run LF8](doc/layout_16.png)
 
 ## Status
 
-Release 1.7 is commit 0f9d410. One `make signoff` of both levels in a clean
+Release 1.8 is commit cc70350. One `make signoff` of both levels in a clean
 clone of that commit, into an empty `build/` and beside the locked limits
 and the locked bench, built the two levels side by side with every stage at
-that commit (flow runs F19 and LF5, sign-off runs X20 and LX6, 169 minutes).
-The record is "Runs Q18 to LX6: release 1.7" in `runs/`.
+that commit (flow runs F22 and LF8, sign-off runs X22 and LX7, 177
+minutes). The record is "Runs Q19 to LX7: release 1.8" in `runs/`.
 
-- `stripe_splitter`, the 12-lane block: **SIGNOFF PASS**, 28 checks (X20).
+- `stripe_splitter`, the 12-lane block: **SIGNOFF PASS**, 28 checks (X22).
 - `stripe_splitter_16`, the derivative, on its fixed outline (die 24,224
-  um2, goal at most 24,300): **SIGNOFF PASS**, 28 checks (LX6).
+  um2, goal at most 24,300): **SIGNOFF PASS**, 28 checks (LX7).
 
-Of the project's own scripts, 48 of 50 steps passed; the correlation failed
-at both levels and stands in `signoff/pending`. So both levels pass the
-sign-off command, and neither is signed off by all of the project's own
-targets. CI: `.ci/run` from a fresh clone of commit 3716cc7 with an empty
-HOME passed 12 of 12 steps in 18.8 minutes; the commit after it changes only
-this sentence.
+Of the project's own scripts, 48 of 50 steps passed; the correlation
+failed at both levels against its 95% target and stands in
+`signoff/pending`. So both levels pass the sign-off command, and neither is
+signed off by all of the project's own targets. CI: `.ci/run` from a fresh
+clone of commit cc70350 with an empty HOME passed 12 of 12 steps in 17.5
+minutes; the commit after it changes only records, documents and pictures.
 
-Release 1.7 mends the 12-lane block's loss on `in_clk` from placement to
-the tree (13.1 ps against 10 in release 1.6). The tree clocks each clock
-gate at the head of its branch, 57 to 211 ps ahead of its clock's registers;
-placement now gives each gate's clock pin that advance, measured by gate
-size on this block's trees (`make gate_advance`), at both levels and on
-both clocks, and each clock's allowance for the rest of the loss was
-measured again (specification, section 4.3). The functional repairs of
-release 1.6 stand unchanged.
+Release 1.8 mends the fall of the correlation in release 1.7 (82.6% to
+75.7% at 12 lanes, 79.3% to 56.3% at 16). Release 1.7 gave every clock
+gate's clock pin its advance at placement, and placement's repair then
+worked on the `core_clk` gates' enables and reshaped the track's pass
+decode, which the pending entries' data shares, so the worst paths at the
+largest group of the worst 1,000 endpoints moved to ones that the estimate
+reads about 20 ps pessimistic. Only the `in_clk` gates, where release 1.7's
+stage-margin repair lies, now take their advance; the `core_clk` gates'
+enables are met by the tree stage's repair, as in release 1.6
+(specification, section 4.3). The layouts repeat those of release 1.6 (F18
+and LF4) from placement on, and the `in_clk` loss from placement to the
+tree stays within its margin. The functional repairs of release 1.6 stand
+unchanged.
 
 | Item | State | Figure | Run |
 | --- | --- | --- | --- |
-| 12-lane block, sign-off command | closed | SIGNOFF PASS, 28 checks | X20 |
-| Derivative, sign-off command | closed | SIGNOFF PASS, 28 checks, die 24,224 um2 | LX6 |
-| Stage margins, both levels, both clocks | closed | placement to tree: `core_clk` -3.3 and -6.1 ps, `in_clk` -0.1 and -0.3 ps against 10 | F19, LF5 |
-| Configuration packets, ready outputs and `egr_data` at a reset (release 1.6) | closed | locked bench passes at both levels | X20, LX6 |
-| Utilization within one point of 52% | closed | 52.9% (12 lanes), 53.0% (16 lanes) final | F19, LF5 |
-| Correlation, worst 1,000 endpoints | open | 75.7% (12 lanes), 56.3% (derivative) against 95% | F19, LF5 |
+| 12-lane block, sign-off command | closed | SIGNOFF PASS, 28 checks | X22 |
+| Derivative, sign-off command | closed | SIGNOFF PASS, 28 checks, die 24,224 um2 | LX7 |
+| Correlation at least that of release 1.6 | closed | 82.6% (12 lanes), 79.3% (derivative), as in F18 and LF4 | F22, LF8 |
+| Stage margins, both levels, both clocks | closed | placement to tree: `core_clk` -7.3 and -7.2 ps, `in_clk` +0.9 and -0.3 ps against 10 | F22, LF8 |
+| Configuration packets, ready outputs and `egr_data` at a reset (release 1.6) | closed | locked bench passes at both levels | X22, LX7 |
+| Utilization within one point of 52% | closed | 52.9% (12 lanes), 52.9% (16 lanes) final | F22, LF8 |
+| Correlation, worst 1,000 endpoints, 95% target | open | 82.6% (12 lanes), 79.3% (derivative) against 95% | F22, LF8 |
 
 ## Targets and results
 
 The tables compare the specification's targets with the measured results of
-the release run of commit 0f9d410: X20 for the 12-lane block and LX6 for the
+the release run of commit cc70350: X22 for the 12-lane block and LX7 for the
 derivative.
 
 | Target | Limit | 12 lanes | Run | 16 lanes | Run |
 | --- | --- | --- | --- | --- | --- |
-| Cells at synthesis | about 50,000, LANES 12 to 16 | 59,904 | X20 | 72,886 | LX6 |
-| Track latency | at most 15 cycles | 12 | X20 | 12 | LX6 |
-| Row of 4,096 beams | at most 342 cycles | 342 | X20 | 256 | LX6 |
-| Line and branch coverage | 90% | 100%, 100% | X20 | 100%, 100% | LX6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | X20 | 30 of 30, 19 of 20 | LX6 |
-| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +11.3 ps | X20 | +40.3 ps | LX6 |
-| Hold, both modes, SS and FF | 0 ps | +20.9 ps (SS), +5.3 ps (FF) | X20 | +10.1 ps (SS), +2.8 ps (FF) | LX6 |
-| Port skew, core_clk, SS | at most 50 ps | 32.1 ps | X20 | 32.1 ps | LX6 |
-| Clock pin slew at TT | at most 60 ps | 40.2 ps | X20 | 38.0 ps | LX6 |
-| Routing | no judged marker | pass | X20 | pass | LX6 |
-| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows) | X20 | pass (DRC on 52 of 260 windows) | LX6 |
-| Static IR drop | at most 2.5% | 1.02% (7.1 mV) | X20 | 1.02% (7.1 mV) | LX6 |
-| Die area | at most 21,100 / 24,300 um2 | 21,042 um2 | X20 | 24,224 um2 | LX6 |
-| Utilization (cells, taps, banks) | 52%, within one point | 52.9% | F19 | 53.0% | LF5 |
-| SLVT share | at most 32% | 21.9% | F19 | 22.2% | LF5 |
-| Scan | 16 chains, one domain each | 16 chains, shift passes | F19 | 16 chains, shift passes | LF5 |
-| Four-state reset run | no unknown control output | pass | F19 | pass | LF5 |
-| Stage margins | each loss within its stage's margin | pass | F19 | pass | LF5 |
-| Correlation, worst 1,000 endpoints | 95% within 20 ps | 75.7% (open) | F19 | 56.3% (open) | LF5 |
+| Cells at synthesis | about 50,000, LANES 12 to 16 | 59,904 | X22 | 72,886 | LX7 |
+| Track latency | at most 15 cycles | 12 | X22 | 12 | LX7 |
+| Row of 4,096 beams | at most 342 cycles | 342 | X22 | 256 | LX7 |
+| Line and branch coverage | 90% | 100%, 100% | X22 | 100%, 100% | LX7 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | X22 | 30 of 30, 19 of 20 | LX7 |
+| Setup, both modes, SS | 0 ps at 1.0 GHz and 800 MHz | +23.3 ps | X22 | +40.3 ps | LX7 |
+| Hold, both modes, SS and FF | 0 ps | +15.9 ps (SS), +5.1 ps (FF) | X22 | +11.3 ps (SS), +5.4 ps (FF) | LX7 |
+| Port skew, core_clk, SS | at most 50 ps | 30.7 ps | X22 | 32.7 ps | LX7 |
+| Clock pin slew at TT | at most 60 ps | 35.2 ps | X22 | 38.6 ps | LX7 |
+| Routing | no judged marker | pass | X22 | pass | LX7 |
+| DRC, LVS, equivalence | pass | pass (DRC on 44 of 216 windows) | X22 | pass (DRC on 52 of 260 windows) | LX7 |
+| Static IR drop | at most 2.5% | 1.02% (7.1 mV) | X22 | 1.02% (7.1 mV) | LX7 |
+| Die area | at most 21,100 / 24,300 um2 | 21,042 um2 | X22 | 24,224 um2 | LX7 |
+| Utilization (cells, taps, banks) | 52%, within one point | 52.9% | F22 | 52.9% | LF8 |
+| SLVT share | at most 32% | 21.8% | F22 | 22.3% | LF8 |
+| Scan | 16 chains, one domain each | 16 chains, shift passes | F22 | 16 chains, shift passes | LF8 |
+| Four-state reset run | no unknown control output | pass | F22 | pass | LF8 |
+| Stage margins | each loss within its stage's margin | pass | F22 | pass | LF8 |
+| Correlation, worst 1,000 endpoints | 95% within 20 ps | 82.6% (open) | F22 | 79.3% (open) | LF8 |
 
 Power at the workload's activity is 82.7 mW for the 12-lane block and 87.2
-mW for the derivative (runs X20, LX6). Power, the drop and the figures on
+mW for the derivative (runs X22, LX7). Power, the drop and the figures on
 the banks rest on their typical-only view and are estimates. Detailed route
-took 36.9 minutes at 23.8 GB (F19) and 47.3 minutes at 28.1 GB (LF5), one
+took 45.8 minutes at 23.5 GB (F22) and 49.6 minutes at 29.1 GB (LF8), one
 after the other.
 
+Release 1.8 is compared with releases 1.6 and 1.7 in "Runs Q19 to LX7:
+release 1.8", section 6. The layouts from placement on are those of release
+1.6, so every figure from the tree on equals F18's and LF4's, and the
+12-lane block's setup at SS is back at +23.3 ps (+11.3 ps in release 1.7).
+
 Release 1.7 is compared with release 1.6 in "Runs Q18 to LX6: release 1.7",
-section 5. The 12-lane block's setup at SS fell from +23.3 to +11.3 ps, with
-the track start registers still the worst endpoints, and the derivative's
-FF hold from +5.4 to +2.8 ps; the correlation fell at both levels with the
-new placements.
+section 5.
 
 Release 1.6 is compared with release 1.5 in "Runs Q17 to LX5: release 1.6",
 section 6.
@@ -269,11 +277,11 @@ flow on 8 threads (runs F19 and LF5).
 The level `stripe_splitter_16` is the same RTL with `SPLITTER_LANES=16`, so
 that a row of 4,096 beams takes 256 cycles. Its outline is fixed at a core
 of 185.76 by 123.12 um and a die of 190.08 by 127.44 um (24,224 um2), a goal
-of the locked limits. In release 1.7 (run LF5, sign-off run LX6, commit
-0f9d410) it passes the sign-off command with 28 checks, as in releases 1.5
-and 1.6 (LX4, LX5). Its records are "Runs L1 to LX3: 16-lane derivative",
-"Runs L6 to LX4: release 1.5", "Runs Q17 to LX5: release 1.6" and "Runs Q18
-to LX6: release 1.7"; the integration
+of the locked limits. In release 1.8 (run LF8, sign-off run LX7, commit
+cc70350) it passes the sign-off command with 28 checks, as in releases 1.5
+to 1.7 (LX4 to LX6). Its records are "Runs L1 to LX3: 16-lane derivative",
+"Runs L6 to LX4: release 1.5", "Runs Q17 to LX5: release 1.6", "Runs Q18
+to LX6: release 1.7" and "Runs Q19 to LX7: release 1.8"; the integration
 notes, section 12, give its outline, pins and row cycles.
 
 - Lanes: placed freely. On the fixed outline, two columns of eight lanes in
@@ -290,11 +298,12 @@ notes, section 12, give its outline, pins and row cycles.
   ps of slew at TT); LX4's worst clock-pin slew is 26.1 ps and its core_clk
   port skew 30.3 ps. The ECO stage's slew round swaps the driver of a pin
   over its slew limit to a faster threshold voltage.
-- Margins: the stage-margin script passes on LF5. Placement gives each
-  clock gate the advance measured on LF4's tree for gates of its size; the
-  rest of the `in_clk` loss lies on the input word gate's enable from
-  `pix_valid`, which the tree stage's hold repair delays with two cells
-  (79.0 ps in LF4), and is the clock's allowance of 89 ps.
+- Margins: the stage-margin script passes on LF8. Placement gives each
+  `in_clk` gate its own advance, measured on LF5's tree, and leaves the
+  `core_clk` gates on the ideal clock; the rest of the `in_clk` loss lies
+  on the input word gate's enable from `pix_valid`, which the tree stage's
+  hold repair delays with two cells (79.0 ps in LF4), and is the clock's
+  allowance of 89 ps.
 
 ## Release 1.5
 
@@ -306,7 +315,7 @@ check had not reported. `flow/route_repair.tcl`, which is not a stage of the
 flow, CI or `make signoff`, reroutes listed nets on that routed database
 (the 12-lane `5_2_route.odb` of commit 533da93); it stopped with DRT-1231
 on a first try and was stopped unfinished on a second. The routes of
-releases 1.6 and 1.7 have no marker and need no repair.
+releases 1.6 to 1.8 have no marker and need no repair.
 
 ## Release 1.4
 
