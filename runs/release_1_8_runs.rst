@@ -301,7 +301,7 @@ Power at TT, workload                     87.24 mW       87.24 mW       87.24 mW
 Correlation, worst 1,000 endpoints        79.3%          56.3%          79.3%
 ========================================= ============== ============== ==============
 
-The trial releases of this issue gave, at 12 and 16 lanes: 77.6% and 60.1%
+The earlier release runs of release 1.8 gave, at 12 and 16 lanes: 77.6% and 60.1%
 with each gate's own advance (F20, LF6), and F20 passed the sign-off command
 (X21) with setup +18.0 ps at SS and hold +5.0 ps. Detailed route took 45.8
 minutes at 23.5 GB (F22) and 49.6 minutes at 29.1 GB (LF8), one after the

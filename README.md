@@ -38,7 +38,7 @@ failed at both levels against its 95% target and stands in
 `signoff/pending`. So both levels pass the sign-off command, and neither is
 signed off by all of the project's own targets. CI: `.ci/run` from a fresh
 clone of commit cc70350 with an empty HOME passed 12 of 12 steps in 17.5
-minutes; the commit after it changes only records, documents and pictures.
+minutes; the commits after it change only records, documents and pictures.
 
 Release 1.8 mends the fall of the correlation in release 1.7 (82.6% to
 75.7% at 12 lanes, 79.3% to 56.3% at 16). Release 1.7 gave every clock
