@@ -11,7 +11,7 @@ include flow.mk
 -include flow/back.mk
 
 .PHONY: all test ci model cases check-cases bench mutants early lock signoff clean fourstate fourstate_cut \
-        window_proof window_proof_cut scan_enable scan_enable_cut
+        restart_fill restart_fill_cut window_proof window_proof_cut scan_enable scan_enable_cut
 
 all: place
 
@@ -35,19 +35,42 @@ check-cases:
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
+# A fresh copy of the RTL and the design file in folder $(1), for a
+# seen-to-fail run on a changed RTL.
+define rtl_copy
+	rm -rf $(1) && mkdir -p $(1)/$(dir $(DESIGN_FILE))
+	cp -r rtl $(1)/
+	cp $(DESIGN_FILE) $(1)/$(DESIGN_FILE)
+endef
+
 fourstate:
 	$(PYTHON) tests/fourstate/fourstate.py --design $(DESIGN_FILE) --work $(BUILD_DIR)/fourstate
 
 # A copy of the RTL whose trk_error flop has lost its reset must fail.
 fourstate_cut:
-	rm -rf $(BUILD_DIR)/fourstate_cut && mkdir -p $(BUILD_DIR)/fourstate_cut
-	mkdir -p $(BUILD_DIR)/fourstate_cut/$(dir $(DESIGN_FILE))
-	cp -r rtl $(BUILD_DIR)/fourstate_cut/
-	cp $(DESIGN_FILE) $(BUILD_DIR)/fourstate_cut/$(DESIGN_FILE)
+	$(call rtl_copy,$(BUILD_DIR)/fourstate_cut)
 	sed -i "s/trk_error <= 1'b0;/trk_error <= trk_error;/" $(BUILD_DIR)/fourstate_cut/rtl/track_control.sv
 	$(PYTHON) tests/fourstate/fourstate.py --root $(BUILD_DIR)/fourstate_cut --design $(DESIGN_FILE) --work $(BUILD_DIR)/fourstate_cut/work \
 	    > $(BUILD_DIR)/fourstate_cut/fourstate.log; test $$? -eq 1
 	grep "^fourstate: trk_error unknown" $(BUILD_DIR)/fourstate_cut/fourstate.log
+
+# ------------------------------------------------------------------------------
+# trk_fill through a window restart
+# ------------------------------------------------------------------------------
+
+restart_fill:
+	$(PYTHON) tests/restart_fill/restart_fill.py --design $(DESIGN_FILE) --work $(BUILD_DIR)/restart_fill
+
+# A copy of the RTL whose core copy of the fill pointer holds its value, and
+# is not cleared, while the restart handshake is open must fail.
+restart_fill_cut:
+	$(call rtl_copy,$(BUILD_DIR)/restart_fill_cut)
+	sed -i "/end else if (core_restart_next) begin/{n;s/fill_seen <= '0;/;/}" \
+	    $(BUILD_DIR)/restart_fill_cut/rtl/window_sync.sv
+	! cmp -s rtl/window_sync.sv $(BUILD_DIR)/restart_fill_cut/rtl/window_sync.sv
+	$(PYTHON) tests/restart_fill/restart_fill.py --root $(BUILD_DIR)/restart_fill_cut --design $(DESIGN_FILE) \
+	    --work $(BUILD_DIR)/restart_fill_cut/work > $(BUILD_DIR)/restart_fill_cut/restart_fill.log; test $$? -eq 1
+	grep "^restart_fill: trk_fill [0-9]*, not zero, after core edge" $(BUILD_DIR)/restart_fill_cut/restart_fill.log
 
 # ------------------------------------------------------------------------------
 # scan_en tree at the shift clock

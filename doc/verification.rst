@@ -252,7 +252,50 @@ Icarus takes the else branch of an ``if`` whose condition is unknown, so an
 unknown value that reaches a control register only through such a condition
 can be missed.
 
-4 Scan shift simulation
+4 Window restart simulation
+===========================
+
+The interface definition, section 6, asks that while the restart handshake
+is open both domains hold their copy of the other domain's pointer at zero.
+``trk_fill`` is the core's copy of the fill pointer. The locked bench checks
+only that ``trk_fill`` reads zero at some core edge of a restart, and a copy
+whose ``trk_fill`` keeps the last fill through the handshake and falls to
+zero only when the handshake closes passes it at both levels (run V9).
+
+``make restart_fill`` simulates the RTL in Icarus Verilog
+(tests/restart_fill) and checks ``trk_fill`` at every falling core edge of
+three restarts, each after some groups have been written so that
+``trk_fill`` is not zero: an ingress reset with the pin low for 24 rising
+edges, one with the pin low for a single edge, and a core reset with the pin
+low for 8 edges. The span checked starts after core edge 3 of an ingress
+restart, counting the first core edge that finds ``pix_restart`` high as
+edge 0 (the request's two-flop synchronizer and the copy's register take
+edges 0 to 2), and at E3 of a core reset (section 6). It ends 64 core cycles
+after both ports are ready again, before any word is offered. One group then
+follows, and ``trk_fill`` must read 1. No track is offered.
+
+``make restart_fill_cut`` runs the same simulation on a copy of the RTL
+whose core copy of the fill pointer holds its value, instead of taking zero,
+while the handshake is open, and must fail on ``trk_fill``. The results of
+run V8 are listed below; they are the same at both levels.
+
+======================================= ===================== =========================
+Restart                                 ``make restart_fill`` ``make restart_fill_cut``
+======================================= ===================== =========================
+Ingress reset, pin low 24 edges, fill 5 0 of 97 not zero      30 of 97 not zero
+Ingress reset, pin low 1 edge, fill 4   0 of 59 not zero      5 of 58 not zero
+Core reset, pin low 8 edges, fill 5     0 of 79 not zero      0 of 79 not zero
+Verdict                                 pass                  fails, as it must
+======================================= ===================== =========================
+
+In a probe at 12 lanes with the bench's bounds edited, an ingress span
+that starts one edge earlier still passed on the RTL and one that starts
+two edges earlier failed, so that bound leaves one edge to spare; a core
+span that starts one edge before E3 failed. The simulation runs one phase
+of the two clocks, and the core reset, after which the copy already holds
+its reset value, does not tell the copy that holds apart from the RTL.
+
+5 Scan shift simulation
 =======================
 
 ``make scan_shift`` simulates the final netlist with the kit's cell models,
@@ -270,7 +313,7 @@ chain 5 alone. The simulation has no cell delays, so it checks the connection
 of the chains, while shift timing is checked by the sign-off command in the
 ``scan_shift`` mode.
 
-5 Checks run by the sign-off command
+6 Checks run by the sign-off command
 ====================================
 
 Gate-level simulation of the bench on the synthesized and final netlists,

@@ -53,6 +53,10 @@ step fourstate         make fourstate
 step fourstate_cut     make fourstate_cut
 step fourstate_16      make fourstate LEVEL=stripe_splitter_16
 step fourstate_cut_16  make fourstate_cut LEVEL=stripe_splitter_16
+step restart_fill      make restart_fill
+step restart_fill_cut  make restart_fill_cut
+step restart_fill_16   make restart_fill LEVEL=stripe_splitter_16
+step restart_fill_cut_16 make restart_fill_cut LEVEL=stripe_splitter_16
 
 # The two levels' flows run side by side, five threads each.
 echo "=== flow_place: both levels started in the background"

@@ -65,6 +65,8 @@ run_level() {
     step scan_shift_cut  $run scan_shift_cut
     step fourstate       $run fourstate
     step fourstate_cut   $run fourstate_cut
+    step restart_fill    $run restart_fill
+    step restart_cut     $run restart_fill_cut
     step targets         $run check_final
     step kit_rc          $run kit_rc
     step kit_rc_cut      $run kit_rc_cut

@@ -10,76 +10,12 @@ module fourstate_tb;
     // Constants
     // ========================================================================
 
-    localparam real CORE_PERIOD_NS = 1.0;
-    localparam real IN_PERIOD_NS   = 1.25;
-    localparam real IN_PHASE_NS    = 0.37;
     localparam int  RESET_CYCLES   = 16;
     localparam int  SETTLE_CYCLES  = 4;
     localparam int  CHECK_CYCLES   = 400;
 
-    // ========================================================================
-    // Device under test
-    // ========================================================================
-
     // Every input other than the clocks and the resets starts unknown.
-    logic         core_clk   = 1'b0;
-    logic         in_clk     = 1'b0;
-    logic         core_rst_n = 1'b0;
-    logic         in_rst_n   = 1'b0;
-
-    logic         pix_valid;
-    logic [1:0]   pix_tag;
-    logic [127:0] pix_data;
-    logic         pix_ready;
-    logic         pix_restart;
-
-    logic         trk_valid;
-    logic [47:0]  trk_word;
-    logic         trk_ready;
-    logic [5:0]   trk_fill;
-    logic         trk_error;
-
-    logic         egr_valid;
-    logic         egr_start;
-    logic [63:0]  egr_data;
-
-    logic         scan_en;
-    logic [15:0]  scan_in;
-    logic [15:0]  scan_out;
-
-    stripe_splitter dut (
-        .in_clk      (in_clk),
-        .in_rst_n    (in_rst_n),
-        .pix_valid   (pix_valid),
-        .pix_ready   (pix_ready),
-        .pix_tag     (pix_tag),
-        .pix_data    (pix_data),
-        .pix_restart (pix_restart),
-        .core_clk    (core_clk),
-        .core_rst_n  (core_rst_n),
-        .trk_valid   (trk_valid),
-        .trk_ready   (trk_ready),
-        .trk_word    (trk_word),
-        .trk_fill    (trk_fill),
-        .trk_error   (trk_error),
-        .egr_valid   (egr_valid),
-        .egr_start   (egr_start),
-        .egr_data    (egr_data),
-        .scan_en     (scan_en),
-        .scan_in     (scan_in),
-        .scan_out    (scan_out)
-    );
-
-    // ========================================================================
-    // Clocks
-    // ========================================================================
-
-    always #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
-
-    initial begin
-        #(IN_PHASE_NS);
-        forever #(IN_PERIOD_NS / 2.0) in_clk = !in_clk;
-    end
+    `include "splitter_dut.svh"
 
     // ========================================================================
     // Resets

@@ -197,7 +197,7 @@ The repository holds the folders below.
 | `rtl/` | SystemVerilog RTL, one module per file, with the bank's simulation model in `rtl/macros/` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and the directed-case generator |
-| `tests/` | directed cases (written by the generator), CI and sign-off steps, four-state and scan shift simulations |
+| `tests/` | directed cases (written by the generator), CI and sign-off steps, four-state, window restart and scan shift simulations |
 | `constraints/` | SDC by mode (`func`, `scan_shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the report scripts in `flow/report/` |
 | `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
@@ -219,7 +219,8 @@ read from there, and no file of it is copied into the project.
 The test command is `make test` (the same as `make ci`, which `.ci/run`
 calls). It runs the model's self-test, checks that the directed cases are
 exactly what the generator writes, runs the four-state reset simulation and
-its seen-to-fail copy for both levels, runs `signoff run --only
+the window restart simulation, each with its seen-to-fail copy, for both
+levels, runs `signoff run --only
 lock,design,bench,coverage,mutants` of both levels beside the flows, takes
 both levels' flows through placement side by side (five threads each) with
 their stage checks and the floorplan and scan target check, and runs `signoff
@@ -261,7 +262,7 @@ changes the flow.
 it builds everything), builds and reads back the hand-off views, runs the
 sign-off command in both modes and at SS, TT and FF, and then the project's
 own scripts: the scan shift simulation, the scan enable timing and the
-four-state simulation, each with its seen-to-fail copy, the equivalence proof
+four-state and window restart simulations, each with its seen-to-fail copy, the equivalence proof
 of the window unit's surviving mutant, the floorplan, utilization, scan chain and SLVT targets on the final
 database, the kit's RC in the final database (with a copy that must fail),
 clock skew, the global-route setup and hold correlations, the ECO's reading
