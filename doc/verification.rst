@@ -260,7 +260,10 @@ is open both domains hold their copy of the other domain's pointer at zero.
 ``trk_fill`` is the core's copy of the fill pointer. The locked bench checks
 only that ``trk_fill`` reads zero at some core edge of a restart, and a copy
 whose ``trk_fill`` keeps the last fill through the handshake and falls to
-zero only when the handshake closes passes it at both levels (run V9).
+zero only when the handshake closes passes it at both levels (run V9:
+``signoff run --only lock,design,bench`` of each level on a clone of commit
+841d7f2 with the change that ``make restart_fill_cut`` applies; lock,
+design and the 16 bench items passed).
 
 ``make restart_fill`` simulates the RTL in Icarus Verilog
 (tests/restart_fill) and checks ``trk_fill`` at every falling core edge of
@@ -276,8 +279,10 @@ follows, and ``trk_fill`` must read 1. No track is offered.
 
 ``make restart_fill_cut`` runs the same simulation on a copy of the RTL
 whose core copy of the fill pointer holds its value, instead of taking zero,
-while the handshake is open, and must fail on ``trk_fill``. The results of
-run V8 are listed below; they are the same at both levels.
+while the handshake is open, and must fail on ``trk_fill``. Run V8 is the
+four steps of these two targets at both levels in the ``.ci/run`` from a
+fresh clone of commit 43de318 that passed 16 of 16 steps. Its results are listed below; they are the same at
+both levels.
 
 ======================================= ===================== =========================
 Restart                                 ``make restart_fill`` ``make restart_fill_cut``

@@ -8,7 +8,9 @@ Run records
 
 Each run that decided something has a record in this folder, apart from runs
 V1, V2, V6 and V7 of the bench, coverage and mutants, which are recorded in
-"Stripe splitter: verification", section 2. The table lists every run with the
+"Stripe splitter: verification", section 2, and runs V8 and V9 of the window
+restart simulation and of the locked bench on a changed copy of the RTL,
+recorded there in section 4. The table lists every run with the
 stage it reached and its main figures, and n/a where the run took no such
 figure. Run G2 was stopped in detailed route, runs C2 and F5b in global route,
 T3 in global route, F7e in the ECO stage's detailed route, F21 in detailed
@@ -157,4 +159,6 @@ F22 Release 1.8           cc70350     final     +23.3    +420.2 0.0    +5.1     
 X22 Release 1.8           cc70350     sign-off  +23.3    n/a    0.0    +5.1     0    0      8,129 63,184
 LF8 Release 1.8           cc70350     final     +40.3    +373.3 0.0    +5.4     0    n/a    9,755 76,578
 LX7 Release 1.8           cc70350     sign-off  +40.3    n/a    0.0    +5.4     0    0      9,755 76,578
+V8  Verification          43de318     RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
+V9  Verification          uncommitted RTL       n/a      n/a    n/a    n/a      n/a  n/a    n/a   n/a
 === ===================== =========== ========= ======== ====== ====== ======== ==== ====== ===== ======

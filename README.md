@@ -36,9 +36,15 @@ minutes). The record is "Runs Q19 to LX7: release 1.8" in `runs/`.
 Of the project's own scripts, 48 of 50 steps passed; the correlation
 failed at both levels against its 95% target and stands in
 `signoff/pending`. So both levels pass the sign-off command, and neither is
-signed off by all of the project's own targets. CI: `.ci/run` from a fresh
-clone of commit cc70350 with an empty HOME passed 12 of 12 steps in 17.5
-minutes; the commits after it change only records, documents and pictures.
+signed off by all of the project's own targets. Commit 43de318 then added
+the window restart simulation (`make restart_fill`), a test of the
+project's own with its seen-to-fail copy, to CI and to `make signoff`,
+which now has 54 steps; the commits after cc70350 change no RTL, flow,
+settings or constraints. CI: `.ci/run` from a fresh clone of commit 43de318
+with an empty HOME passed 16 of 16 steps in 16.8 minutes (its four window
+restart steps are run V8). A first CI run of the same commit failed one
+step: the sign-off command's mutants check of the 12-lane block stopped
+with "Text file busy" as it started its first bench run; the repeat passed.
 
 Release 1.8 mends the fall of the correlation in release 1.7 (82.6% to
 75.7% at 12 lanes, 79.3% to 56.3% at 16). Release 1.7 gave every clock
@@ -62,13 +68,15 @@ unchanged.
 | Stage margins, both levels, both clocks | closed | placement to tree: `core_clk` -7.3 and -7.2 ps, `in_clk` +0.9 and -0.3 ps against 10 | F22, LF8 |
 | Configuration packets, ready outputs and `egr_data` at a reset (release 1.6) | closed | locked bench passes at both levels | X22, LX7 |
 | Utilization within one point of 52% | closed | 52.9% (12 lanes), 52.9% (16 lanes) final | F22, LF8 |
+| `trk_fill` at zero through a restart handshake (interface definition, section 6) | closed | `make restart_fill` passes at both levels; `make restart_fill_cut`, on a copy of the RTL whose `trk_fill` holds its value through the handshake, fails (the locked bench passes that copy, V9) | V8 |
 | Correlation, worst 1,000 endpoints, 95% target | open | 82.6% (12 lanes), 79.3% (derivative) against 95% | F22, LF8 |
 
 ## Targets and results
 
 The tables compare the specification's targets with the measured results of
 the release run of commit cc70350: X22 for the 12-lane block and LX7 for the
-derivative.
+derivative. The window restart run is V8, from CI of commit 43de318, since
+the release run preceded that test.
 
 | Target | Limit | 12 lanes | Run | 16 lanes | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -89,6 +97,7 @@ derivative.
 | SLVT share | at most 32% | 21.8% | F22 | 22.3% | LF8 |
 | Scan | 16 chains, one domain each | 16 chains, shift passes | F22 | 16 chains, shift passes | LF8 |
 | Four-state reset run | no unknown control output | pass | F22 | pass | LF8 |
+| Window restart run | `trk_fill` zero through each restart | pass | V8 | pass | V8 |
 | Stage margins | each loss within its stage's margin | pass | F22 | pass | LF8 |
 | Correlation, worst 1,000 endpoints | 95% within 20 ps | 82.6% (open) | F22 | 79.3% (open) | LF8 |
 
